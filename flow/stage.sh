@@ -18,7 +18,8 @@ for file in $inputs; do
   fi
 done
 
-digest=$( (sha256sum $inputs; echo "$*") | sha256sum | cut -d' ' -f1)
+# content and command only, so that a copied or relinked input does not force a rerun
+digest=$( (for file in $inputs; do sha256sum < "$file"; done; echo "$*") | sha256sum | cut -d' ' -f1)
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
   echo "$name: up to date"
   exit 0
