@@ -4,7 +4,7 @@ FLOW_THREADS ?= 8
 FLOW_GPL_TIMING ?= 1
 SIGNOFF_CONFIG ?= signoff/ldm_demapper.toml
 PYTHON ?= python3
-export FLOW_OUT FLOW_SDC
+export FLOW_OUT FLOW_SDC FLOW_THREADS
 
 ifeq ($(wildcard design.json),)
 RTL_FILES ?= rtl/ldm_pkg.sv $(filter-out rtl/ldm_pkg.sv,$(wildcard rtl/*.sv))
@@ -16,7 +16,7 @@ export RTL_FILES
 openroad_run = openroad -no_init -threads $(FLOW_THREADS) -exit
 flow_common = flow/kit.tcl flow/settings.tcl
 
-.PHONY: synth floorplan gpl place repair picture check-floorplan check-floorplan-rejects early
+.PHONY: synth floorplan gpl place repair cts grt route final gds picture check-floorplan check-floorplan-rejects early
 
 synth:
 	flow/stage.sh synth $(FLOW_OUT)/synth.v \
@@ -47,6 +47,36 @@ repair: place
 	  "$(FLOW_OUT)/place.odb $(FLOW_SDC) flow/repair.tcl flow/reports.tcl $(flow_common)" \
 	  $(openroad_run) flow/repair.tcl
 	@cat $(FLOW_OUT)/reports/repair_summary.txt
+
+cts: repair
+	flow/stage.sh cts $(FLOW_OUT)/cts.odb \
+	  "$(FLOW_OUT)/repair.odb $(FLOW_SDC) flow/cts.tcl flow/cts_settings.tcl flow/reports.tcl flow/clock_reports.tcl $(flow_common)" \
+	  $(openroad_run) flow/cts.tcl
+	@cat $(FLOW_OUT)/reports/cts_summary.txt
+
+route_common = flow/cts_settings.tcl flow/route_settings.tcl $(flow_common)
+
+grt: cts
+	flow/stage.sh grt $(FLOW_OUT)/grt.odb \
+	  "$(FLOW_OUT)/cts.odb $(FLOW_SDC) flow/grt.tcl flow/reports.tcl flow/clock_reports.tcl $(route_common)" \
+	  $(openroad_run) flow/grt.tcl
+	@cat $(FLOW_OUT)/reports/grt_summary.txt
+
+route: grt
+	flow/stage.sh route $(FLOW_OUT)/route.odb \
+	  "$(FLOW_OUT)/grt.odb $(FLOW_SDC) flow/route.tcl $(route_common)" \
+	  openroad -no_init -threads 10 -exit flow/route.tcl
+	@tail -n 3 $(FLOW_OUT)/logs/route.log
+
+final: route
+	flow/stage.sh final $(FLOW_OUT)/final.odb \
+	  "$(FLOW_OUT)/route.odb $(FLOW_SDC) flow/final.tcl flow/clock_reports.tcl $(flow_common)" \
+	  $(openroad_run) flow/final.tcl
+
+gds: final
+	flow/stage.sh gds $(FLOW_OUT)/final.gds \
+	  "$(FLOW_OUT)/final.def flow/gds.py" \
+	  klayout -zz -r flow/gds.py -rd def_file=$(FLOW_OUT)/final.def -rd gds_file=$(FLOW_OUT)/final.gds
 
 picture: place
 	flow/stage.sh picture $(FLOW_OUT)/reports/place.png \

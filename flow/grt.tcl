@@ -1,0 +1,48 @@
+source flow/kit.tcl
+source flow/settings.tcl
+source flow/cts_settings.tcl
+source flow/route_settings.tcl
+set out_dir $::env(FLOW_OUT)
+set_thread_count 8
+
+read_libraries
+read_db $out_dir/cts.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# global route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/grt_congestion.rpt
+
+# repair against global-route parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 2 -max_utilization 75
+repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_timing.rpt
+
+# antennas
+# The technology LEF states no antenna rules, so this finds nothing on this kit.
+check_antennas -report_file $out_dir/reports/grt_antenna.txt
+
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+write_db $out_dir/grt.odb
+write_guides $out_dir/grt.guide
+set stage grt
+source flow/reports.tcl
+source flow/clock_reports.tcl

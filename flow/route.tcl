@@ -1,0 +1,35 @@
+source flow/kit.tcl
+source flow/settings.tcl
+source flow/cts_settings.tcl
+source flow/route_settings.tcl
+set out_dir $::env(FLOW_OUT)
+# The router's result depends on the thread count, so it is fixed here.
+set_thread_count 10
+
+read_libraries
+read_db $out_dir/grt.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# fill before routing
+# Decap cells carry metal, so they go in before the router and not after it.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# detailed route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -droute_end_iter $route_iterations \
+  -or_seed $route_seed \
+  -output_drc $out_dir/reports/route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+check_antennas -report_file $out_dir/reports/route_antenna.txt
+
+write_db $out_dir/route.odb
