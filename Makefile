@@ -1,7 +1,8 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/ldm_demapper.toml
 
-.PHONY: all test cases model-test function mutants early ci clean
+.PHONY: all test cases model-test function mutants early ci clean signoff own-checks \
+  check-scan-flush check-xprop check-clock-tree check-port-insertion check-size
 
 all: place
 
@@ -24,8 +25,44 @@ mutants:
 
 test: model-test function
 
+# full sign-off on the layout that make builds, then the project's own checks
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 > build/signoff.log 2>&1; echo $$? > build/signoff.status
+	@grep -E '^(PASS|FAIL|OPEN|N/A|SKIP|ERROR) ' build/signoff.log || true
+	@tail -n 1 build/signoff.log
+	$(MAKE) --no-print-directory own-checks
+	@test "$$(cat build/signoff.status)" = 0
+
+OWN_CHECKS = check-scan-flush check-xprop check-clock-tree check-port-insertion check-size
+
+own-checks: final
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 1 build/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
 ci:
 	.ci/run
 
 clean:
 	rm -rf build/*
+
+# the project's own checks on the final layout
+check-scan-flush:
+	$(PYTHON) scripts/scan_flush.py $(FLOW_OUT)/final.v --threads 4 --work build/gate_sim/scan
+
+check-xprop:
+	$(PYTHON) scripts/xprop_check.py $(FLOW_OUT)/final.v --work build/gate_sim/xprop
+
+final_check_env = CHECK_DB=$(FLOW_OUT)/final.odb CHECK_SPEF_SS=$(FLOW_OUT)/final_ss.spef CHECK_SPEF_FF=$(FLOW_OUT)/final_ff.spef
+
+check-clock-tree:
+	$(final_check_env) openroad -no_init -exit scripts/clock_tree_check.tcl
+
+check-port-insertion:
+	$(final_check_env) CHECK_REPORT=$(FLOW_OUT)/reports/port_insertion.txt openroad -no_init -exit scripts/port_insertion.tcl
+
+check-size:
+	CHECK_DB=$(FLOW_OUT)/final.odb CHECK_OUTLINE=$(FLOW_OUT)/reports/outline.txt openroad -no_init -exit scripts/size_check.tcl

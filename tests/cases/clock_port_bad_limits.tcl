@@ -1,0 +1,1 @@
+set window_limit 1.0
