@@ -1,5 +1,5 @@
-Clock tree, runs cts-1 and cts-2
-================================
+Clock tree, runs cts-1 to cts-3
+===============================
 
 Both runs start from the database of repair-2 (setup WNS +0.7 ps with ideal clocks) and build the ``core_clk`` and ``ring_clk`` trees with SLVT buffers, SLVT clock gates and wires estimated on M5. The SRAM clock pins are taken off the tree first, so that the tree builder does not give them a separate macro tree, and are connected again afterwards. Parasitics are the placement estimate with clock wires on M5. Neither run was routed.
 
@@ -33,7 +33,22 @@ The cts-2 figures for insertion, skew and port registers are from ``scripts/cloc
 Hold
 ----
 
-Of the hold misses left at SS, most are inside the SRAM wrappers: the macro clock pins were hung on the register leaf nearest to each macro, so the macro was clocked 100 to 130 ps after the gated registers that drive its address and data, and the macro wants 50 ps of hold. The next largest groups are the cell and prior input ports into their port registers. In cts-3 each SRAM clock pin is hung on the clock net of its wrapper's input-register gate instead, which clocks the macro one gate and one subtree ahead of those registers.
+Of the hold misses left at SS, most are inside the SRAM wrappers: the macro clock pins were hung on the register leaf nearest to each macro, so the macro was clocked 100 to 130 ps after the gated registers that drive its address and data, and the macro wants 50 ps of hold. The next largest groups are the cell and prior input ports into their port registers. In cts-3 each SRAM clock pin is hung on the clock net of its wrapper's input-register gate instead, which clocks the macro one gate and one subtree ahead of those registers. The macro pins then arrive at 282 to 333 ps at SS (366 to 407 ps in cts-2). The tree is otherwise the same, and hold repair inserted 12,685 buffers and left -90.2 ps at SS and -79.9 ps at FF, on 12,005 endpoints before repair against 12,336. The largest groups are now the cell and prior input ports and the lane pipeline, whose capture registers sit up to 136 ps after their launch registers in the tree. Hold will not close with buffers alone until the skew is near its target.
+
+========================== ============ ======================================
+figure                     cts-3        target
+========================== ============ ======================================
+insertion at SS, max       410.6 ps     350 ps
+skew at SS                 136.4 ps     80 ps
+SRAM clock pins at SS      282 to 333 ps
+port registers off mean    56.1 ps      40 ps (8 registers over)
+setup WNS / TNS at SS      -68.4 ps / -1.38 ns
+hold WNS SS / FF           -90.2 / -79.9 ps
+placed cells               150,398      about 140,000
+SLVT share                 11.8%        at most 35%
+========================== ============ ======================================
+
+The cts-3 run is the clock tree stage of commit 7b30fc2 as committed, and its insertion, skew and port figures are from the same two scripts.
 
 Still open
 ----------

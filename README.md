@@ -11,37 +11,37 @@
 | core clock | 995.328 MHz (1.004694 ns) at SS, OCV 5% | setup WNS +0.7 ps, TNS 0 after placement and setup repair, ideal clock (-71.1 ps before setup repair) | repair-2 |
 | hold | met at SS and FF | -10.6 / -14.1 ps (SS / FF) before hold repair | repair-2 |
 | sustained throughput | at most 50 cycles per cell | 49.86 | bench `test=workload` |
-| placed standard cells | about 48,000 planned, corrected to about 140,000 | 135,223 before the tree, 151,313 after it | repair-2, cts-2 |
+| placed standard cells | about 48,000 planned, corrected to about 140,000 | 135,223 before the tree, 150,398 after it | repair-2, cts-3 |
 | synthesized cells | at most 1.5 x 96,000 logic cells | 136,702 (22,835 flip-flops) | synth-2 |
-| SLVT share | at most 35% of cells | 11.7% | cts-2 |
+| SLVT share | at most 35% of cells | 11.8% | cts-3 |
 | starting utilization | 54% | 53.9% | synth-2 |
 | outline | 1.2:1 rectangle | core 235.5 x 196.3 um, die 237.7 x 198.5 um | synth-2 |
 | scan | full scan, 15 + 1 chains | 15 chains on core_clk and 1 on ring_clk, stitched by location | place-2 |
-| clock insertion and skew | at most 350 ps and 80 ps at SS | 410.6 ps and 136.4 ps at SS, 278.9 ps and 103.0 ps at FF (placement estimate) | cts-2 |
-| port registers | within 40 ps of the mean arrival at SS and FF | 10 registers up to 57.0 ps off at SS | cts-2 |
-| setup and hold after the tree | met at SS and FF | setup WNS -68.4 ps, TNS -1.38 ns; hold -95.1 / -83.4 ps (SS / FF) after 13,600 hold buffers | cts-2 |
+| clock insertion and skew | at most 350 ps and 80 ps at SS | 410.6 ps and 136.4 ps at SS, 278.9 ps and 103.0 ps at FF (placement estimate) | cts-2, cts-3 |
+| port registers | within 40 ps of the mean arrival at SS and FF | 8 registers up to 56.1 ps off at SS | cts-3 |
+| setup and hold after the tree | met at SS and FF | setup WNS -68.4 ps, TNS -1.38 ns; hold -90.2 / -79.9 ps (SS / FF) after 12,685 hold buffers | cts-3 |
 | static IR drop | at most 3% per rail | not run yet | |
 | routing layers | signals on M2 to M7, M8 and M9 power | set in the flow; not routed yet | |
 
 ## Status
 
-Figures come from the runs in `runs/runs.rst` that each row names: place-2 and repair-2 (RTL of commit `def2972`, flow of `d820665` and `84becb4`) and cts-2 (clock tree stage of `7b30fc2` in an earlier state, see `runs/cts-2.rst`). The picture is the placed database of place-2, drawn by `make picture` (flow/picture_dump.tcl and flow/picture.py) and committed as a generated file: registers coloured by unit (lane 0 red, lane 1 blue, level table purple, ring node black, LLR unit cyan, tile store brown, dispatcher green), other cells grey, SRAMs green.
+Figures come from the runs in `runs/runs.rst` that each row names: place-2 and repair-2 (RTL of commit `def2972`, flow of `d820665` and `84becb4`) cts-2 (clock tree stage of `7b30fc2` in an earlier state) and cts-3 (that stage as committed), both in `runs/cts-2.rst`. The picture is the placed database of place-2, drawn by `make picture` (flow/picture_dump.tcl and flow/picture.py) and committed as a generated file: registers coloured by unit (lane 0 red, lane 1 blue, level table purple, ring node black, LLR unit cyan, tile store brown, dispatcher green), other cells grey, SRAMs green.
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes and the design review table, with the second review's cases R1 to R5 fixed in the specification and RTL. Every serious finding (O1, O2, L1 to L5, B2) names its test or run there.
 - Bit-exact Python model and twelve vector cases; full-size RTL of every unit with `LANES = 2` and all eight SRAMs; the self-checking testbench passes all ten runs bit-exact in `signoff` (bench), with line and branch coverage of 98.3% and 97.3% (at least 90% each, checked in CI by `make mutants`) and the mutant bars met (28 of 30 and 18 of 20 in the run recorded in `runs/bench-mutants.rst`).
 - Constraints by mode, the flow through placement and setup repair with scan stitching (15 chains on `core_clk`, one on `ring_clk`), the floorplan check and early sign-off in CI.
-- Clock tree stage with setup and hold repair at SS and FF together (cts-2), and the stages for global route, detailed route, fill, final database, extraction and GDS (`make gds`), not yet run.
+- Clock tree stage with setup and hold repair at SS and FF together (cts-3), and the stages for global route, detailed route, fill, final database, extraction and GDS (`make gds`), not yet run.
 - The project's own checks (below) are written, and each has been seen to fail on its bad inputs. On the placed netlist of repair-2 the scan flush and the four-state reset run pass.
 
 Open:
 - No full `signoff` run has been made: the layout has not been routed, so there is no GDS, DRC, LVS, power or IR drop yet. The block is not signed off, and RTL freeze is not declared.
-- Clock tree: insertion and skew are over target, and ten port registers are outside the 40 ps window (`signoff/pending`, `runs/cts-2.rst`). Setup misses by 68.4 ps and hold by 95.1 ps after the tree in cts-2. Run cts-3 hangs each SRAM clock pin on its wrapper's input-gate clock to remove the largest group of hold misses.
+- Clock tree: insertion and skew are over target, and eight port registers are outside the 40 ps window (`signoff/pending`, `runs/cts-2.rst`). Setup misses by 68.4 ps and hold by 90.2 ps after the tree in cts-3, where each SRAM clock pin hangs on its wrapper's input-gate clock. Hold will not close with buffers alone until the skew is near its target.
 - Nineteen ports meet logic before a register (`m_llr_core_tready`, `m_llr_enh_tready`, `ring_in_valid` and `ring_in_data`), where the plan asks for a port register on every port. Found by `scripts/port_insertion.tcl`; the RTL is unchanged so far.
 - In four-state simulation with both resets at their minimum length from power-up, the configuration handshake stays unknown, because the core leaves reset before the ring's request register is reset. The control outputs stay known in the idle run, and in silicon the 48-cycle rule discards a copy taken in that window.
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
 - Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The RTL's immediate assertions fire from an all-ones start before the reset has acted.
-- The planned size of about 48,000 placed cells was corrected to about 140,000 from the first synthesis (specification, Derived sizes). After the tree and hold repair the count is 151,313.
+- The planned size of about 48,000 placed cells was corrected to about 140,000 from the first synthesis (specification, Derived sizes). After the tree and hold repair the count is 150,398.
 - CI takes about 26 minutes, above the 20-minute aim.
 
 The block is one flat level, so flat timing across a hierarchy does not apply, and no partition, abstract or flat-timing script exists.
