@@ -40,7 +40,7 @@ port                      dir   width clock      edge  budget (ns, outside, both
 ``scan_out``              out   16    both       north 0.5 func, 5.0 shift
 ========================= ===== ===== ========== ===== =====================================
 
-Every port is driven from, or captured by, a flip-flop in the port strip along its edge, and no combinational path runs from one port to another. Budgets count from the mean clock arrival at the registers. ``scan_in`` is unread and ``scan_out`` is tied low until scan is stitched in the layout. ``scan_en`` must be low in functional operation.
+Every port is driven from, or captured by, a flip-flop in the port strip along its edge, and no combinational path runs from one port to another. Budgets count from the mean clock arrival at the registers. Two kinds of input pass one gate before their registers. Each ``m_llr_*_tready`` takes part in the load enable of its stream's output registers, because the head of the queue must move on at the edge of the transfer. ``ring_in_valid`` and ``ring_in_data`` pass the node's reset gate and read multiplexer, because the node forwards with one cycle of latency. The insertion report lists the registers behind that gate with the port registers. ``scan_in`` is unread and ``scan_out`` is tied low until scan is stitched in the layout. ``scan_en`` must be low in functional operation.
 
 Field order
 -----------

@@ -38,6 +38,24 @@ proc loads_below {net} {
   return $found
 }
 
+# registers behind the logic that a port meets, through at most four levels of logic besides buffers
+proc registers_behind {inst depth} {
+  global register_names
+  set found {}
+  if {$depth > 4} { return $found }
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set next [$load instance]
+      if {[dict exists $register_names [get_full_name $next]]} {
+        if {[get_property $load lib_pin_name] ne "SE"} { lappend found $next }
+      } elseif {![regexp {^(ICG|fakeram)} [get_property $next ref_name]]} {
+        lappend found {*}[registers_behind $next [expr {[is_buffer $next] ? $depth : $depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 # driver of a net through buffers and inverters, as {kind instance pin}
 proc driver_above {net} {
   global register_names
@@ -139,12 +157,14 @@ if {[catch {
     lassign $entry name port
     set net [get_nets -quiet [[[$block findBTerm $name] getNet] getName]]
     if {$net eq ""} { fail "port $name has no net" }
-    if {[get_property $port direction] eq "input"} {
+    set is_input [expr {[get_property $port direction] eq "input"}]
+    if {$is_input} {
       set targets [loads_below $net]
     } else {
       set targets [list [driver_above $net]]
     }
     set registers {}
+    set behind {}
     set others {}
     foreach target $targets {
       lassign $target kind inst pin_name
@@ -154,10 +174,17 @@ if {[catch {
         lappend others "no driver"
       } else {
         lappend others "$kind [get_full_name $inst]/$pin_name"
+        if {$kind eq "logic" && $is_input && $name ne "scan_en"} { lappend behind {*}[registers_behind $inst 1] }
       }
     }
-    if {[llength $others] > 0 && $name ne "scan_en"} { lappend unregistered [list $name [lsort -unique $others]] }
-    foreach inst [lsort -unique $registers] {
+    if {[llength $others] > 0 && $name ne "scan_en"} {
+      set behind [lsort -unique $behind]
+      lappend unregistered [list $name [lsort -unique $others] [llength $behind]]
+      if {$is_input && [llength $behind] == 0} { fail "input $name reaches no register within four levels of logic" }
+    }
+    set direct [lsort -unique $registers]
+    foreach inst [lsort -unique [concat $registers $behind]] {
+      set route [expr {$inst in $direct ? "" : " *"}]
       set clock_pin [$inst find_pin CLK]
       set clock ""
       foreach candidate $clocks {
@@ -166,7 +193,7 @@ if {[catch {
       if {$clock eq ""} { fail "no clock reaches [get_full_name $inst], the register of $name" }
       set ss [arrival $clock_pin $clock ss]
       set ff [arrival $clock_pin $clock ff]
-      lappend rows [list $name [get_full_name $inst] $clock $ss $ff \
+      lappend rows [list $name "[get_full_name $inst]$route" $clock $ss $ff \
         [expr {$ss - $mean($clock,ss)}] [expr {$ff - $mean($clock,ff)}]]
     }
   }
@@ -195,11 +222,14 @@ if {[catch {
   }
   if {[llength $unregistered] > 0} {
     puts $handle ""
-    puts $handle "Ports that meet other logic before a register, listed with that logic and not timed here:"
-    foreach entry $unregistered { puts $handle "  [lindex $entry 0]: [join [lindex $entry 1] {, }]" }
+    puts $handle "Ports that meet logic before their registers, with that logic and the number of registers behind it."
+    puts $handle "Those registers, found through at most four levels of logic, are in the table above marked with *."
+    foreach entry $unregistered {
+      puts $handle "  [lindex $entry 0]: [join [lindex $entry 1] {, }], registers behind it: [lindex $entry 2]"
+    }
   }
   close $handle
-  puts "report: $::env(CHECK_REPORT), [llength $rows] port registers, [llength $unregistered] ports without one"
+  puts "report: $::env(CHECK_REPORT), [llength $rows] port registers, [llength $unregistered] ports that meet logic before them"
 
   # window
   set worst 0.0
