@@ -27,7 +27,7 @@ test: model-test function
 
 # full sign-off on the layout that make builds, then the project's own checks
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 > build/signoff.log 2>&1; echo $$? > build/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) > build/signoff.log 2>&1; echo $$? > build/signoff.status
 	@grep -E '^(PASS|FAIL|OPEN|N/A|SKIP|ERROR) ' build/signoff.log || true
 	@tail -n 1 build/signoff.log
 	$(MAKE) --no-print-directory own-checks

@@ -27,12 +27,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_repair.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 2 -max_utilization 75
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_timing.rpt
+if {$grt_repair_timing} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 2 -max_utilization 75
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_timing.rpt
+}
 
 # antennas
 # The technology LEF states no antenna rules, so this finds nothing on this kit.

@@ -1,5 +1,8 @@
 # global route
 set layer_adjustment 0.25
+# Timing repair waits for extraction. Global-route parasitics read setup about 50 ps worse than the
+# tree's estimate, and one repair pass over 150,000 cells did not finish in 20 minutes.
+set grt_repair_timing 0
 
 # detailed route
 set route_iterations 64
