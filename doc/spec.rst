@@ -343,4 +343,6 @@ Area and outline. The starting utilization of 54% is the synthesized cell area b
 
 Insertion and skew. ``core_clk`` enters at the middle of the north edge. Insertion is at most 350 ps at SS and skew at most 80 ps over every sink, the eight SRAM clock pins included, and every port register is within 40 ps of the mean arrival at SS and FF.
 
+Clock tree structure. A BUFx16f beside the ``core_clk`` pin drives the tree. Every clock gate is copied once for each leaf cluster of at most 20 of its registers within a 40 um half perimeter, and the copies share the gate's clock, enable and test pins, so the gated clock is the same in every mode. Ungated registers, the port strips among them, get one leaf buffer for each such cluster, and each SRAM clock pin gets a buffer of its own beside the macro, because its 25 fF would slow any shared leaf. The tree builder stops at these leaf drivers, so every register sits one leaf driver below a tree of equal depth. Gates and leaf buffers are SLVT.
+
 IR drop. Static drop must stay within 3% of the supply on each rail, with 1.5 mW for each 256x64 macro and 2.5 mW for each 256x128 macro.

@@ -2,7 +2,7 @@ source flow/kit.tcl
 source flow/settings.tcl
 source flow/cts_settings.tcl
 set out_dir $::env(FLOW_OUT)
-set_thread_count 8
+set_thread_count 3
 
 read_libraries
 read_db $out_dir/repair.odb
@@ -69,17 +69,42 @@ while {$changed} {
 global_connect
 puts "clock gates moved off a gated clock: $merged"
 
+# clock entry
+# A root buffer next to the north pin drives the long run to the centre of the tree, which the port's
+# own driver would otherwise take at a slow slew.
+set clock_port_net [$block findNet core_clk]
+set clock_root_net [odb::dbNet_create $block core_clk_entry]
+$clock_root_net setSigType CLOCK
+foreach iterm [$clock_port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $clock_root_net
+}
+set entry_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_entry_buffer] core_clk_entry]
+[$entry_buffer findITerm A] connect $clock_port_net
+[$entry_buffer findITerm Y] connect $clock_root_net
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set entry_y [expr {[[$block getCoreArea] yMax] - [[$entry_buffer getMaster] getHeight]}]
+$entry_buffer setLocation $entry_x $entry_y
+$entry_buffer setPlacementStatus PLACED
+
 # The SRAM clock pins leave the tree builder's view, so that they are not put on a separate macro tree,
-# and are hung on the register tree afterwards.
+# and each gets a leaf buffer of its own next to its pin.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  lappend sram_clocks [list $inst [$net getName]]
+  lappend sram_clocks [list $inst $iterm]
   $iterm disconnect
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
+
+source flow/clock_gate_split.tcl
+
+# The gate copies spread each enable net over its register clusters, so its slew is repaired before the tree.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
@@ -90,20 +115,18 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets \
   -apply_ndr root_only
+
+# sinks back on their leaf drivers
+foreach entry $leaf_sinks {
+  lassign $entry leaf_net iterms
+  foreach iterm $iterms { $iterm connect $leaf_net }
+}
 write_db $out_dir/cts_tree.odb
 
-# Each SRAM clock pin joins the clock net of its wrapper's input-register gate. The macro is then
-# clocked one gate and its subtree ahead of the registers that feed it, which holds its 50 ps
-# input hold, and its read data leaves earlier for the capture registers.
 set handle [open $out_dir/reports/cts_sram_clocks.txt w]
 foreach entry $sram_clocks {
-  lassign $entry inst net_name
-  set gate_name [regsub {macro$} [$inst getName] request_gate.icg]
-  set gate [$block findInst $gate_name]
-  if {$gate eq "NULL"} { error "no input-register gate $gate_name for [$inst getName]" }
-  set clock_net [[$gate findITerm CLK] getNet]
-  [$inst findITerm clk] connect $clock_net
-  puts $handle [format "%-48s %s" [$inst getName] [$clock_net getName]]
+  lassign $entry inst iterm
+  puts $handle [format "%-48s %s" [$inst getName] [[$iterm getNet] getName]]
 }
 close $handle
 

@@ -2,9 +2,19 @@
 # SLVT buffers, a wide root buffer at the north entry, and the tree's wires on M5 and above
 set clock_min_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_entry_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_cluster_size 12
+set clock_cluster_diameter 30
+# leaf clusters, at most this many registers and this half perimeter in um
+set clock_leaf_size 20
+set clock_leaf_span 40
+# leaf drivers by register count
+set clock_leaf_gates {6 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 1000000 ICGx4_ASAP7_75t_SL}
+set clock_leaf_buffers {6 BUFx3_ASAP7_75t_SL 12 BUFx4f_ASAP7_75t_SL 1000000 BUFx5_ASAP7_75t_SL}
+# SRAM clock leaves, and their distance from the macro edge in um
+set clock_sram_buffer BUFx6f_ASAP7_75t_SL
+set clock_sram_gap 2.5
 # hold margin in ps, repaired at SS and FF together
 set hold_margin 10
 set clock_gate_and AND2x2_ASAP7_75t_SL

@@ -21,8 +21,12 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/grt_congestion.rpt
 
 # repair against global-route parasitics
+# The functional SDC holds scan_en by case analysis, which hides its 24,000 loads from repair, so the
+# port is freed while slew and capacitance are repaired.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_repair.rpt
