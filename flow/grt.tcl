@@ -14,6 +14,16 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
+# scan enable
+# The functional SDC holds scan_en by case analysis, which hides its 24,000 loads from repair. The
+# port is freed and the net repaired on placement estimates before global routing, because with
+# global-route parasitics every buffer on it starts an incremental route.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
 # global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
@@ -21,12 +31,8 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/grt_congestion.rpt
 
 # repair against global-route parasitics
-# The functional SDC holds scan_en by case analysis, which hides its 24,000 loads from repair, so the
-# port is freed while slew and capacitance are repaired.
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_repair.rpt
