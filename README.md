@@ -38,7 +38,7 @@ Open:
 - No full `signoff` run has been made. Global and detailed routing of the cts-4 database are under way, so there is no GDS, DRC, LVS, power or IR drop yet. The block is not signed off, and RTL freeze is not declared.
 - The clock figures above are placement estimates. The own checks have not yet run on an extracted layout.
 - Setup is 2.9 ps short after the tree (placement estimate). The global-route stage repairs slew and capacitance only, and leaves timing repair for after extraction, because global-route parasitics read setup about 50 ps worse than the tree's estimate (cts-3) and one repair pass did not finish in 20 minutes. No post-route repair stage exists yet.
-- `scan_en` was never buffered before the global-route stage, because the functional SDC holds it by case analysis. That stage now frees it while it repairs slew. The result is not yet measured.
+- `scan_en` was never buffered before the global-route stage, because the functional SDC holds it by case analysis (about 307 ns of slew at the gates' test pins). That stage now frees the port and repairs the net on placement estimates before global routing. A trial of that repair on the cts-4 database inserted 2,350 buffers in 3 nets in 2.5 minutes. Its slew after routing is not yet measured.
 - Nineteen ports pass one gate before their registers (`m_llr_*_tready` into the output queue's load enable, `ring_in_valid` and `ring_in_data` through the ring node's reset gate and read multiplexer), as the interface section on ports explains. The port-insertion report lists the registers behind that gate.
 - In four-state simulation with both resets at their minimum length from power-up, the configuration handshake stays unknown, because the core leaves reset before the ring's request register is reset. The control outputs stay known in the idle run, and in silicon the 48-cycle rule discards a copy taken in that window.
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
