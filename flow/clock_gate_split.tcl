@@ -104,7 +104,7 @@ puts "clock gate copies added: $gate_copies"
 # ungated leaves
 set index 0
 foreach cluster [split_sinks $ungated $clock_leaf_size $leaf_span] {
-  set leaf [odb::dbInst_create $block [leaf_master $clock_leaf_buffers [llength $cluster]] core_clk_leaf_$index]
+  set leaf [odb::dbInst_create $block [leaf_master $clock_leaf_buffers [llength $cluster]] core_clk_leaf_buffer_$index]
   set leaf_net [odb::dbNet_create $block core_clk_leaf_$index]
   $leaf_net setSigType CLOCK
   foreach sink $cluster {
@@ -128,7 +128,7 @@ foreach entry $sram_clocks {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set gap [expr {int($clock_sram_gap * $dbu)}]
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] [$inst getName]_clock]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $clock_sram_buffer] [$inst getName]_clock_buffer]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
     set leaf_x [expr {[$macro_box xMin] - $gap - [[$leaf getMaster] getWidth]}]
   } else {

@@ -2,7 +2,7 @@ source flow/kit.tcl
 source flow/settings.tcl
 source flow/cts_settings.tcl
 set out_dir $::env(FLOW_OUT)
-set_thread_count 3
+set_thread_count 8
 
 read_libraries
 read_db $out_dir/repair.odb
@@ -79,7 +79,7 @@ foreach iterm [$clock_port_net getITerms] {
   $iterm disconnect
   $iterm connect $clock_root_net
 }
-set entry_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_entry_buffer] core_clk_entry]
+set entry_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_entry_buffer] core_clk_entry_buffer]
 [$entry_buffer findITerm A] connect $clock_port_net
 [$entry_buffer findITerm Y] connect $clock_root_net
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
