@@ -196,6 +196,9 @@ def write_cell_models(netlist, path, script):
         elif match and f"{match.group(1)}_ASAP7_75t_R" in sources:
             # the kit ships behavioural models for RVT only, and the threshold flavours share the function
             source = re.sub(r"\bmodule\s+\w+", f"module {master}", sources[f"{match.group(1)}_ASAP7_75t_R"], count=1)
+        elif match and CLOCK_GATE.match(master) and "ICGx1_ASAP7_75t_R" in sources:
+            # every size of the clock gate has the same function
+            source = re.sub(r"\bmodule\s+\w+", f"module {master}", sources["ICGx1_ASAP7_75t_R"], count=1)
         else:
             missing.append(master)
             continue
