@@ -57,3 +57,5 @@ Open
 The ``scan_en`` net was never buffered, because the functional SDC holds it by case analysis and repair then skips it. Its slew at the gates' test pins read about 307 ns against a limit of 320 ps, and the 1,091 gate copies add loads. The global-route stage now frees the port while it repairs slew and capacitance. The gate copies use ICGx2 to ICGx4, which the don't-use list keeps from synthesis and repair. They are placed by the stage and not resized. A smaller leaf driver for small clusters was tried and gave 324.6 ps and 66.6 ps of skew, so it was dropped. The ``ring_clk`` tree follows the new cluster setting, with 78 buffers instead of 47, and the tree builder still adds 142 dummy loads. The figures are placement estimates, and the clock slew at TT was not measured.
 
 The stage as run gave 263 leaf, SRAM and entry buffers the names of the nets that they drive. The netlist written from the cts-4 database is then refused by ``scripts/scan_flush.py`` and ``scripts/xprop_check.py`` ("263 instances have the name of a net"), and a Verilog netlist cannot hold both. The buffers now carry a ``_buffer`` suffix, and the stage is run again at 8 threads as cts-5. The global route started on cts-4 was stopped for it.
+
+Run cts-5 is ``make cts`` with the stage of b7e9dfc. Its summary equals that of cts-4 in every line quoted above (145,868 cells, setup -2.9 ps, hold +22.5 / +1.5 ps).

@@ -11,39 +11,39 @@
 | core clock | 995.328 MHz (1.004694 ns) at SS, OCV 5% | setup WNS +0.7 ps, TNS 0 after placement and setup repair, ideal clock (-71.1 ps before setup repair) | repair-2 |
 | hold | met at SS and FF | -10.6 / -14.1 ps (SS / FF) before hold repair | repair-2 |
 | sustained throughput | at most 50 cycles per cell | 49.86 | bench `test=workload` |
-| placed standard cells | about 48,000 planned, corrected to about 140,000 | 135,223 before the tree, 145,868 after it | repair-2, cts-4 |
+| placed standard cells | about 48,000 planned, corrected to about 140,000 | 135,223 before the tree, 145,868 after it | repair-2, cts-5 |
 | synthesized cells | at most 1.5 x 96,000 logic cells | 136,702 (22,835 flip-flops) | synth-2 |
-| SLVT share | at most 35% of cells | 11.4% | cts-4 |
+| SLVT share | at most 35% of cells | 11.4% | cts-5 |
 | starting utilization | 54% | 53.9% | synth-2 |
 | outline | 1.2:1 rectangle | core 235.5 x 196.3 um, die 237.7 x 198.5 um | synth-2 |
 | scan | full scan, 15 + 1 chains | 15 chains on core_clk and 1 on ring_clk, stitched by location | place-2 |
-| clock insertion and skew | at most 350 ps and 80 ps at SS | 316.3 ps and 58.8 ps at SS, 216.3 ps and 45.9 ps at FF (placement estimate) | cts-4 |
-| port registers | within 40 ps of the mean arrival at SS and FF | worst 26.6 ps from the mean (placement estimate) | cts-4 |
-| setup and hold after the tree | met at SS and FF | setup WNS -2.9 ps, TNS -8.9 ps; hold +22.5 / +1.5 ps (SS / FF) after 8,647 hold buffers | cts-4 |
+| clock insertion and skew | at most 350 ps and 80 ps at SS | 316.3 ps and 58.8 ps at SS, 216.3 ps and 45.9 ps at FF (placement estimate) | cts-5 |
+| port registers | within 40 ps of the mean arrival at SS and FF | worst 26.6 ps from the mean (placement estimate) | cts-5 |
+| setup and hold after the tree | met at SS and FF | setup WNS -2.9 ps, TNS -8.9 ps; hold +22.5 / +1.5 ps (SS / FF) after 8,647 hold buffers | cts-5 |
 | static IR drop | at most 3% per rail | not run yet | |
 | routing layers | signals on M2 to M7, M8 and M9 power | set in the flow; not routed yet | |
 
 ## Status
 
-Figures come from the runs in `runs/runs.rst` that each row names: place-2 and repair-2 (RTL of commit `def2972`, flow of `d820665` and `84becb4`) and cts-4 (clock tree stage of `e85835b`, `runs/cts-4.rst`). The picture is the placed database of place-2, drawn by `make picture` (flow/picture_dump.tcl and flow/picture.py) and committed as a generated file: registers coloured by unit (lane 0 red, lane 1 blue, level table purple, ring node black, LLR unit cyan, tile store brown, dispatcher green), other cells grey, SRAMs green.
+Figures come from the runs in `runs/runs.rst` that each row names: place-2 and repair-2 (RTL of commit `def2972`, flow of `d820665` and `84becb4`) and cts-5 (clock tree stage of `b7e9dfc`, whose figures equal those of cts-4 in `runs/cts-4.rst`). The picture is the placed database of place-2, drawn by `make picture` (flow/picture_dump.tcl and flow/picture.py) and committed as a generated file: registers coloured by unit (lane 0 red, lane 1 blue, level table purple, ring node black, LLR unit cyan, tile store brown, dispatcher green), other cells grey, SRAMs green.
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes and the design review table, with the second review's cases R1 to R5 fixed in the specification and RTL. Every serious finding (O1, O2, L1 to L5, B2) names its test or run there.
 - Bit-exact Python model and twelve vector cases; full-size RTL of every unit with `LANES = 2` and all eight SRAMs; the self-checking testbench passes all ten runs bit-exact in `signoff` (bench), with line and branch coverage of 98.3% and 97.3% (at least 90% each, checked in CI by `make mutants`) and the mutant bars met (28 of 30 and 18 of 20 in the run recorded in `runs/bench-mutants.rst`).
 - Constraints by mode, the flow through placement and setup repair with scan stitching (15 chains on `core_clk`, one on `ring_clk`), the floorplan check and early sign-off in CI.
-- Clock tree (cts-4): a copy of each clock gate or a leaf buffer for every register cluster, so that the tree ends at the leaf drivers at equal depth. Insertion, skew, port-register window and SLVT share meet their targets on placement estimates, and setup and hold are within 3 ps after repair at SS and FF together.
+- Clock tree (cts-5): a copy of each clock gate or a leaf buffer for every register cluster, so that the tree ends at the leaf drivers at equal depth. Insertion, skew, port-register window and SLVT share meet their targets on placement estimates, and setup and hold are within 3 ps after repair at SS and FF together.
 - The project's own checks (below) are written, and each has been seen to fail on its bad inputs. On the placed netlist of repair-2 the scan flush and the four-state reset run pass.
 
 Open:
-- No full `signoff` run has been made. Global and detailed routing of the cts-4 database are under way, so there is no GDS, DRC, LVS, power or IR drop yet. The block is not signed off, and RTL freeze is not declared.
-- The clock figures above are placement estimates. The own checks have not yet run on an extracted layout.
+- No full `signoff` run has been made. Global routing of the cts-5 database is under way, so there is no GDS, DRC, LVS, power or IR drop yet. The block is not signed off, and RTL freeze is not declared.
+- The clock figures above are placement estimates. The own checks have not yet run on an extracted layout. On the cts-5 database the clock tree, port insertion and size checks pass, and on a netlist written from it the scan flush and the four-state reset run pass.
 - Setup is 2.9 ps short after the tree (placement estimate). The global-route stage repairs slew and capacitance only, and leaves timing repair for after extraction, because global-route parasitics read setup about 50 ps worse than the tree's estimate (cts-3) and one repair pass did not finish in 20 minutes. No post-route repair stage exists yet.
 - `scan_en` was never buffered before the global-route stage, because the functional SDC holds it by case analysis (about 307 ns of slew at the gates' test pins). That stage now frees the port and repairs the net on placement estimates before global routing. A trial of that repair on the cts-4 database inserted 2,350 buffers in 3 nets in 2.5 minutes. Its slew after routing is not yet measured.
 - Nineteen ports pass one gate before their registers (`m_llr_*_tready` into the output queue's load enable, `ring_in_valid` and `ring_in_data` through the ring node's reset gate and read multiplexer), as the interface section on ports explains. The port-insertion report lists the registers behind that gate.
 - In four-state simulation with both resets at their minimum length from power-up, the configuration handshake stays unknown, because the core leaves reset before the ring's request register is reset. The control outputs stay known in the idle run, and in silicon the 48-cycle rule discards a copy taken in that window.
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
 - Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The RTL's immediate assertions fire from an all-ones start before the reset has acted.
-- The planned size of about 48,000 placed cells was corrected to about 140,000 from the first synthesis (specification, Derived sizes). After the tree and hold repair the count is 145,868 (cts-4).
+- The planned size of about 48,000 placed cells was corrected to about 140,000 from the first synthesis (specification, Derived sizes). After the tree and hold repair the count is 145,868 (cts-5).
 - CI takes about 26 minutes, above the 20-minute aim.
 
 The block is one flat level, so flat timing across a hierarchy does not apply, and no partition, abstract or flat-timing script exists.
