@@ -15,8 +15,10 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 # fill before routing
-# Decap cells carry metal, so they go in before the router and not after it.
-filler_placement $filler_cells
+# Decap cells carry metal, so they go in before the router and not after it. Each threshold flavour
+# needs fill of its own implant, so the SLVT twins of the fill cells are added.
+set fillers [concat $filler_cells [lmap cell $filler_cells {regsub {_L$} $cell _SL}]]
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

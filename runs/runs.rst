@@ -17,6 +17,7 @@ cts-2       7b30fc2*  clock tree       -68.4     -1.4         -95.1 / -83.4     
 cts-3       7b30fc2   clock tree       -68.4     -1.4         -90.2 / -79.9                 21,330 cells      ``cts-2.rst``
 cts-4       e85835b   clock tree       -2.9      -0.01        +22.5 / +1.5                  21,001 cells      ``cts-4.rst``
 cts-5       b7e9dfc   clock tree       -2.9      -0.01        +22.5 / +1.5                  21,001 cells      ``cts-4.rst``
+grt-1       64b3fc0   global route     -73.4     -71.9        +16.5 / -0.6  0               21,513 cells      ``grt-1.rst``
 =========== ========= ================ ========= ============ ============= ========= ===== ================= ======================
 
 The area column gives the standard-cell area without the macros (7,022 um2) and without taps. Global placement of gpl-1 and gpl-2 was timing driven, and their figures are before placement repair. Runs cts-1 and cts-2 used earlier states of the clock tree stage of 7b30fc2 (marked with an asterisk), whose differences ``cts-2.rst`` gives, and their timing has propagated clocks. The commit is that of the RTL for the synthesis and global placement rows, and that of the flow scripts for place-2, whose RTL is def2972.

@@ -1,0 +1,26 @@
+Global route run grt-1
+======================
+
+Run grt-1 is ``make grt`` with the stage of 64b3fc0 on the database of cts-5. ``scan_en`` was freed from case analysis and repaired on placement estimates first, which inserted 2,350 buffers in 3 nets. Global routing on M2 to M7 (clock M5 to M7) then ended without overflow (the router stops with an error on overflow unless told to allow it, and it did not stop), and the repair on global-route parasitics inserted 198 buffers for 138 slew misses. ``check_antennas`` found no violation, because the technology LEF states no antenna rule.
+
+From ``build/flow/reports/grt_summary.txt``::
+
+    placed cells          148416
+    SLVT share              11.2 %
+    utilization             61.7 %
+    setup WNS              -73.4 ps
+    setup TNS           -71877.0 ps
+    hold WNS at ss          16.5 ps
+    hold WNS at ff          -0.6 ps
+
+========================= ====================== ======================
+figure                    cts-5 (placement)      grt-1 (global route)
+========================= ====================== ======================
+setup WNS / TNS           -2.9 ps / -0.01 ns     -73.4 ps / -71.9 ns
+hold WNS at SS / FF       +22.5 / +1.5 ps        +16.5 / -0.6 ps
+placed cells              145,868                148,416
+========================= ====================== ======================
+
+The worst setup paths end in the lanes' slot state and burst registers and start at ``stage5_level`` and ``slot_ready``, the loop that the update stage must close in one cycle. The stage does no timing repair, as its setting says, so these figures go to detailed routing unchanged and are judged again after extraction. As in cts-3, global-route parasitics read setup far worse than the placement estimate. Whether extraction agrees is not yet known.
+
+The first detailed route on this database stopped at once with DPL-0050 (no fill cells for the SLVT implant), because the fill list held LVT cells only. The route stage now adds the SLVT twins of the fill cells. A trial placement of that list on the grt-1 database placed 170,885 fill and decap cells and passed ``check_placement``.
