@@ -25,8 +25,6 @@ check_placement -verbose
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_iterations \
   -or_seed $route_seed \
   -output_drc $out_dir/reports/route_drc.rpt \
