@@ -65,7 +65,7 @@ grt: cts
 route: grt
 	flow/stage.sh route $(FLOW_OUT)/route.odb \
 	  "$(FLOW_OUT)/grt.odb $(FLOW_SDC) flow/route.tcl $(route_common)" \
-	  openroad -no_init -threads 14 -exit flow/route.tcl
+	  openroad -no_init -threads 8 -exit flow/route.tcl
 	@tail -n 3 $(FLOW_OUT)/logs/route.log
 
 final: route

@@ -4,7 +4,7 @@ source flow/cts_settings.tcl
 source flow/route_settings.tcl
 set out_dir $::env(FLOW_OUT)
 # The router's result depends on the thread count, so it is fixed here.
-set_thread_count 14
+set_thread_count 8
 
 read_libraries
 read_db $out_dir/grt.odb

@@ -24,3 +24,5 @@ placed cells              145,868                148,416
 The worst setup paths end in the lanes' slot state and burst registers and start at ``stage5_level`` and ``slot_ready``, the loop that the update stage must close in one cycle. The stage does no timing repair, as its setting says, so these figures go to detailed routing unchanged and are judged again after extraction. As in cts-3, global-route parasitics read setup far worse than the placement estimate. Whether extraction agrees is not yet known.
 
 The first detailed route on this database stopped at once with DPL-0050 (no fill cells for the SLVT implant), because the fill list held LVT cells only. The route stage now adds the SLVT twins of the fill cells. A trial placement of that list on the grt-1 database placed 170,885 fill and decap cells and passed ``check_placement``. The second stopped at DRT-0509, because this OpenROAD no longer takes the layer options of ``detailed_route``; the stage now sets the layers with ``set_routing_layers`` alone.
+
+The third start ran pin access in 74 seconds and the first pass of detailed routing at 14 threads. That pass reached 80% after 27 minutes with 34,486 violations, and the router's memory grew from 16.7 GB at 10% to 45.5 GB at 80%, against 47 GB on the machine. It was stopped before the machine ran out of memory, so no routed database exists. The stage now runs at 8 threads. Whether the memory falls with the thread count is not yet measured.

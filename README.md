@@ -21,7 +21,7 @@
 | port registers | within 40 ps of the mean arrival at SS and FF | worst 26.6 ps from the mean (placement estimate) | cts-5 |
 | setup and hold after the tree | met at SS and FF | setup WNS -2.9 ps, TNS -8.9 ps; hold +22.5 / +1.5 ps (SS / FF) after 8,647 hold buffers | cts-5 |
 | static IR drop | at most 3% per rail | not run yet | |
-| routing layers | signals on M2 to M7, M8 and M9 power | globally routed on M2 to M7 without overflow; detailed route not finished | grt-1 |
+| routing layers | signals on M2 to M7, M8 and M9 power | globally routed on M2 to M7 without overflow; detailed route stopped on memory | grt-1 |
 
 ## Status
 
@@ -35,7 +35,7 @@ Closed:
 - The project's own checks (below) are written, and each has been seen to fail on its bad inputs. On the placed netlist of repair-2 the scan flush and the four-state reset run pass.
 
 Open:
-- No full `signoff` run has been made. The cts-5 database is globally routed without overflow (grt-1, `runs/grt-1.rst`), and detailed routing of it is under way, so there is no GDS, DRC, LVS, power or IR drop yet. The block is not signed off, and RTL freeze is not declared.
+- No full `signoff` run has been made. The cts-5 database is globally routed without overflow (grt-1, `runs/grt-1.rst`), and its first detailed route was stopped at 80% of the first pass when the router's memory reached 45.5 GB of 47 GB (`runs/grt-1.rst`), so there is no routed database and no GDS, DRC, LVS, power or IR drop yet. The block is not signed off, and RTL freeze is not declared.
 - Setup reads -73.4 ps (TNS -71.9 ns) on global-route parasitics in grt-1, and hold -0.6 ps at FF. The worst paths are the lane's one-cycle update loop. Extraction will tell how much of this is the estimate.
 - The clock figures above are placement estimates. The own checks have not yet run on an extracted layout. On the cts-5 database the clock tree, port insertion and size checks pass, and on a netlist written from it the scan flush and the four-state reset run pass.
 - Setup is 2.9 ps short after the tree (placement estimate). The global-route stage repairs slew and capacitance only, and leaves timing repair for after extraction, because global-route parasitics read setup about 50 ps worse than the tree's estimate (cts-3) and one repair pass did not finish in 20 minutes. No post-route repair stage exists yet.
