@@ -52,9 +52,11 @@ set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # raw resets
-set_input_delay {*}$core_outside -max 5000 [get_ports core_rst_n]
+# The same 500 ps as in the functional mode: the 1 ns bound below includes the input delay, so half
+# the shift period, as the other inputs have, would leave the bound unmeetable.
+set_input_delay {*}$core_outside -max 500 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside -max 5000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -max 500 [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 # Each reset pin feeds only the first stage of its own synchronizer, which samples it on both edges, so the path needs a bound and no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] -to [get_cells {core_resets.stage1* ring_resets.stage1*}]

@@ -1,8 +1,9 @@
-# Post-route timing ECO on the routed database: threshold-voltage swaps only, chosen here on
-# extracted parasitics and applied to the routed database by flow/eco_apply.tcl.
-# The LVT and SLVT views of every cell have the same outline, pins and obstructions and differ only in
-# their threshold implant layers, so a swap between them leaves the placement and every wire valid and
-# needs no rerouting. The stage stops with an error if any instance was added, removed, moved or
+# Post-route timing ECO on the routed database: threshold-voltage swaps only (flow/eco_procs.tcl),
+# chosen here on extracted parasitics and applied to the routed database by flow/eco_apply.tcl.
+# Setup and slew take LVT cells to SLVT; hold takes SLVT cells to LVT, and LVT buffers, inverters and
+# scan flops to RVT. The three views of every cell have the same outline, pins and obstructions and
+# differ only in their threshold implant layers, so a swap leaves the placement and every wire valid
+# and needs no rerouting. The stage stops with an error if any instance was added, removed, moved or
 # changed its outline.
 source flow/kit.tcl
 source flow/settings.tcl
@@ -20,34 +21,31 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 # parasitics from the routed wires, as in the final stage
+# Extraction alone leaves the timer without wire parasitics: they are written out and read back for
+# each corner. (Until this was done the stage read 116.8 ps of setup slack where the routed layout
+# has -137.4 ps.)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+read_spef -corner ss $out_dir/eco.spef
+read_spef -corner ff $out_dir/eco.spef
 
+source flow/eco_procs.tcl
 set reports $out_dir/reports/eco
 proc timing_line {label} {
-  set line [format "%-8s setup WNS %8.1f ps  TNS %10.1f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  set setup [lindex [find_timing_paths -path_delay max -scenes ss -sort_by_slack -group_path_count 1] 0]
+  set line [format "%-8s setup WNS %8.1f ps  endpoints under 0 %5d" $label [get_property $setup slack] \
+    [llength [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]]
   foreach corner {ss ff} {
-    set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] 0]
+    set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1] 0]
     append line [format "  hold %s %7.1f ps" $corner [get_property $path_end slack]]
   }
   return $line
 }
-proc vt_count {block} {
-  set cells 0
-  set slvt 0
-  foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} { continue }
-    incr cells
-    if {[string match *_SL $name]} { incr slvt }
-  }
-  return [list $cells $slvt]
-}
 
-# footprint and master of every instance before the swap
+# footprint and master of every instance before the swaps
 set before [dict create]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -56,12 +54,20 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$master getName]
 }
 set lines [list [timing_line before]]
+set eco_swapped [dict create]
+set eco_original [dict create]
 
-# setup: swaps only, no buffers, clones, pin swaps or size changes
-repair_timing -setup -setup_margin 0 -sequence vt_swap -phases "LEGACY CRIT_VT_SWAP" \
-  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal \
-  -match_cell_footprint -repair_tns 100 -max_passes 4
-lappend lines [timing_line after]
+# setup: LVT to SLVT on the violating paths, leaving cells under 15 ps of hold slack alone, at most
+# 30% SLVT (the specification allows 35%)
+set setup_swaps [eco_setup_swaps 0 15 0.30 4]
+lappend lines [timing_line "setup"]
+# hold: one threshold step slower on the FF hold paths under 2 ps, on cells with 60 ps of setup slack
+set hold_swaps [eco_hold_swaps 2 60 6]
+lappend lines [timing_line "hold"]
+# slew: drivers of nets over the limit to SLVT where hold allows
+set slew_swaps [eco_slew_swaps ${reports}_slew.txt 15]
+lappend lines [timing_line "slew"]
+lappend lines "swaps: setup $setup_swaps, hold $hold_swaps, slew drivers $slew_swaps; the final stage times the result afresh"
 
 # the swap must leave every instance where and as large as it was
 set changed {}
@@ -80,7 +86,7 @@ if {[llength $changed]} {
   error "ECO changed the layout: [llength $changed] instances, first [lrange $changed 0 4]"
 }
 
-lassign [vt_count $block] cells slvt
+lassign [eco_vt_count] cells slvt
 lappend lines [format "cells %d, SLVT %d (%.1f %%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 set handle [open ${reports}_summary.txt w]
 puts $handle [join $lines \n]

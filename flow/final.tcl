@@ -26,6 +26,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # The extraction rules hold one corner, so the FF file is a copy of the SS one.
 write_spef $out_dir/final_ss.spef
 file copy -force $out_dir/final_ss.spef $out_dir/final_ff.spef
+# Extraction alone leaves the timer without wire parasitics: the reports below read them back.
+read_spef -corner ss $out_dir/final_ss.spef
+read_spef -corner ff $out_dir/final_ff.spef
 
 set stage final
 set reports $out_dir/reports/$stage

@@ -70,7 +70,7 @@ route: grt
 
 eco: route
 	flow/stage.sh eco $(FLOW_OUT)/eco.odb \
-	  "$(FLOW_OUT)/route.odb $(FLOW_SDC) flow/eco.tcl flow/eco_apply.tcl $(route_common)" \
+	  "$(FLOW_OUT)/route.odb $(FLOW_SDC) flow/eco.tcl flow/eco_procs.tcl flow/eco_apply.tcl $(route_common)" \
 	  sh -c '$(openroad_run) flow/eco.tcl && $(openroad_run) flow/eco_apply.tcl'
 	@cat $(FLOW_OUT)/reports/eco_summary.txt
 

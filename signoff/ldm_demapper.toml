@@ -35,14 +35,8 @@ workload = "test=workload"
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-stages = 3
-reason = "each raw reset reaches only the first stage of its own three-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the scan multiplexer of the first stage selects the chain, so the reset input is not sampled"
+stages = 2
+reason = "each raw reset reaches only the first stage of its own reset_sync; the first two stages are the synchronizer, whose second stage resets the tready and tvalid registers and ring_out_valid (specification, Resets), and the third only delays the reset of the other logic"
 
 [[crossing]]
 scheme = "synchroniser"
