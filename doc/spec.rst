@@ -346,3 +346,8 @@ Insertion and skew. ``core_clk`` enters at the middle of the north edge. Inserti
 Clock tree structure. A BUFx16f beside the ``core_clk`` pin drives the tree. Every clock gate is copied once for each leaf cluster of at most 20 of its registers within a 40 um half perimeter, and the copies share the gate's clock, enable and test pins, so the gated clock is the same in every mode. Ungated registers, the port strips among them, get one leaf buffer for each such cluster, and each SRAM clock pin gets a buffer of its own beside the macro, because its 25 fF would slow any shared leaf. The tree builder stops at these leaf drivers, so every register sits one leaf driver below a tree of equal depth. Gates and leaf buffers are SLVT.
 
 IR drop. Static drop must stay within 3% of the supply on each rail, with 1.5 mW for each 256x64 macro and 2.5 mW for each 256x128 macro.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``def2972``, the RTL of every layout and sign-off run so far. The full sign-off runs signoff-1 and signoff-2 called for no RTL change: their crossing misses came from the sign-off configuration, and the routing, port-buffer, slew, setup and hold misses from the floorplan, the flow and its synthesis script. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the outline stays as fixed under Area and outline.

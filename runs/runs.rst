@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a flow run that decided something. Timing is at SS in the func mode, with OCV derates and 30 ps setup uncertainty, ideal clocks before the tree. Overflow and DRC count stay empty until global and detailed routing are run; the DRC column of route-1 and eco-1 is the router's own count, that of signoff-1 the command's verdict. Timing in eco-1 is the flow's own extraction, which reads far better than signoff-1; the cause is not yet found.
+Each row is a flow run that decided something. Timing is at SS in the func mode, with OCV derates and 30 ps setup uncertainty, ideal clocks before the tree. Overflow and DRC count stay empty until global and detailed routing are run; the DRC column of route-1 and eco-1 is the router's own count, that of signoff-1 the command's verdict. Timing in eco-1 is the flow's own extraction, which then was never read back into the timer, so eco-1 timed without wire parasitics; from eco-2 on the flow reads its extraction back; its setup figure equals the command's to 0.1 ps, and its FF hold reads 2 ps lower (+0.1 against the command's worst +2.1 ps).
 
 =========== ========= ================ ========= ============ ============= ========= ===== ================= ======================
 run         commit    stage reached    WNS (ps)  TNS (ns)     hold SS/FF    overflow  DRC   area (um2)        record
@@ -21,6 +21,8 @@ grt-1       64b3fc0   global route     -73.4     -71.9        +16.5 / -0.6  0   
 route-1     92c233f   detailed route                                                  4     21,513 cells      ``route-1.rst``
 eco-1       cf4bdee   ECO, extracted   +116.8    0.0          -15.4 / -29.3           4     21,513 cells      ``route-1.rst``
 signoff-1   cf4bdee   signoff          -137.4    -143.3       FF -6.6                 fail  21,513 cells      ``signoff-1.rst``
+eco-2       1a53f08   ECO, extracted   -57.9     -18.3        +17.7 / +0.1            4     21,513 cells      ``signoff-2.rst``
+signoff-2   1a53f08   signoff          -57.9     -18.3        +2.1                    open  21,513 cells      ``signoff-2.rst``
 =========== ========= ================ ========= ============ ============= ========= ===== ================= ======================
 
 The area column gives the standard-cell area without the macros (7,022 um2) and without taps. Global placement of gpl-1 and gpl-2 was timing driven, and their figures are before placement repair. Runs cts-1 and cts-2 used earlier states of the clock tree stage of 7b30fc2 (marked with an asterisk), whose differences ``cts-2.rst`` gives, and their timing has propagated clocks. The commit is that of the RTL for the synthesis and global placement rows, and that of the flow scripts for place-2, whose RTL is def2972.

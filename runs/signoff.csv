@@ -5,11 +5,11 @@ ldm_demapper,core_area_um2,46235.7
 ldm_demapper,die_area_um2,47173.2
 ldm_demapper,excepted_endpoints,1536
 ldm_demapper,exceptions,18
-ldm_demapper,hold_slack_ns,-0.006569
+ldm_demapper,hold_slack_ns,0.00212
 ldm_demapper,max_delays_ns,1
 ldm_demapper,period_ns,1.00469
-ldm_demapper,power_mw,62.6821
-ldm_demapper,setup_slack_ns,-4.38015
+ldm_demapper,power_mw,62.8158
+ldm_demapper,setup_slack_ns,-0.057875
 ldm_demapper,synth_cells,136694
 ldm_demapper,timed_endpoints,95538
 ldm_demapper,wire_length_um,1.06933e+06

@@ -8,26 +8,28 @@
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 995.328 MHz (1.004694 ns) at SS, OCV 5% | not met: setup WNS -137.4 ps, 4,058 endpoints, TNS -143.3 ns at SS in `signoff` on the routed layout | signoff-1 |
-| hold | met at SS and FF | not met: -6.6 ps at FF at 26 SRAM pins in `signoff` | signoff-1 |
+| core clock | 995.328 MHz (1.004694 ns) at SS, OCV 5% | not met: setup WNS -57.9 ps, 891 endpoints, TNS -18.3 ns at SS in `signoff` on the routed layout after the ECO's threshold swaps (-137.4 ps in signoff-1) | signoff-2 |
+| hold | met at SS and FF | met at every corner in both modes, worst +2.1 ps in `signoff` | signoff-2 |
 | sustained throughput | at most 50 cycles per cell | 49.86 | bench `test=workload` |
 | placed standard cells | about 48,000 planned, corrected to about 140,000 | 148,416 routed (145,868 after the tree) | route-1 |
 | synthesized cells | at most 1.5 x 96,000 logic cells | 136,702 (22,835 flip-flops) | synth-2 |
-| SLVT share | at most 35% of cells | 11.4% | cts-5 |
+| SLVT share | at most 35% of cells | 14.0% after the ECO (11.4% after the tree, cts-5) | eco-2 |
 | starting utilization | 54% | 53.9% | synth-2 |
 | outline | 1.2:1 rectangle | core 235.5 x 196.3 um, die 237.7 x 198.5 um | synth-2 |
 | scan | full scan, 15 + 1 chains | 15 chains on core_clk and 1 on ring_clk, stitched by location | place-2 |
 | clock insertion and skew | at most 350 ps and 80 ps at SS | 316.3 ps and 58.8 ps at SS, 216.3 ps and 45.9 ps at FF (placement estimate) | cts-5 |
 | port registers | within 40 ps of the mean arrival at SS and FF | worst 26.6 ps from the mean (placement estimate) | cts-5 |
 | setup and hold after the tree | met at SS and FF | setup WNS -2.9 ps, TNS -8.9 ps; hold +22.5 / +1.5 ps (SS / FF) after 8,647 hold buffers | cts-5 |
-| static IR drop | at most 3% per rail | 1.17% on VDD, 1.06% on VSS (static, with ideal supplies) | signoff-1 |
-| routing layers | signals on M2 to M7, M8 and M9 power | routed on M2 to M7, 4 M4 spacing markers left at the stacked SRAMs (router and `signoff` routing check agree after the ECO fix); DRC windows and LVS clean in the partial rerun | route-1, signoff-1 |
+| static IR drop | at most 3% per rail | 1.17% on VDD, 1.06% on VSS (static, with ideal supplies) | signoff-2 |
+| routing layers | signals on M2 to M7, M8 and M9 power | routed on M2 to M7; drc and lvs pass; the routing check finds only the router's 4 M4 spacing markers at the stacked SRAMs | route-1, signoff-2 |
 
 ## Status
 
-Figures come from the runs in `runs/runs.rst` that each row names: place-2 and repair-2 (RTL of commit `def2972`, flow of `d820665` and `84becb4`), cts-5 (clock tree stage of `b7e9dfc`, `runs/cts-4.rst`), route-1 (route stage of `92c233f`) and eco-1 (ECO stage of `cf4bdee`), both in `runs/route-1.rst`, and signoff-1, the first full `signoff` run, made by `make signoff SIGNOFF_ARGS=--record` on the GDS that `make gds` built from commit `cf4bdee` (`runs/signoff-1.rst`). The RTL of every layout run is that of `def2972`. The first picture is the placed database of place-2, drawn by `make picture` (flow/picture_dump.tcl and flow/picture.py): registers coloured by unit (lane 0 red, lane 1 blue, level table purple, ring node black, LLR unit cyan, tile store brown, dispatcher green), other cells grey, SRAMs green. The second is M2 to M9 of the GDS of route-1, drawn by `make layout-picture` (flow/layout_picture.py). Both are committed as generated files.
+Figures come from the runs in `runs/runs.rst` that each row names: place-2 and repair-2 (RTL of commit `def2972`, flow of `d820665` and `84becb4`), cts-5 (clock tree stage of `b7e9dfc`, `runs/cts-4.rst`), route-1 (route stage of `92c233f`, `runs/route-1.rst`), and eco-2 and signoff-2 (`runs/signoff-2.rst`): the ECO stage of commit `1a53f08` on route-1, and the second full `signoff` run, made by `make signoff SIGNOFF_ARGS=--record` at `1a53f08` on the GDS that `make gds` built. The RTL of every layout run is that of `def2972`. The first picture is the placed database of place-2, drawn by `make picture` (flow/picture_dump.tcl and flow/picture.py): registers coloured by unit (lane 0 red, lane 1 blue, level table purple, ring node black, LLR unit cyan, tile store brown, dispatcher green), other cells grey, SRAMs green. The second is M2 to M9 of the GDS of route-1, drawn by `make layout-picture` (flow/layout_picture.py); the ECO changed only threshold implants, which the picture does not draw. Both are committed as generated files.
 
 ![routed layout, M2 to M9](doc/layout.png)
+
+RTL freeze is declared at commit `def2972` (specification, RTL freeze): from here on an RTL change needs a reason from a report, a review or a failing test.
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes and the design review table, with the second review's cases R1 to R5 fixed in the specification and RTL. Every serious finding (O1, O2, L1 to L5, B2) names its test or run there.
@@ -35,21 +37,19 @@ Closed:
 - Constraints by mode, the flow through placement and setup repair with scan stitching (15 chains on `core_clk`, one on `ring_clk`), the floorplan check and early sign-off in CI.
 - Clock tree (cts-5): a copy of each clock gate or a leaf buffer for every register cluster, so that the tree ends at the leaf drivers at equal depth. Insertion, skew, port-register window and SLVT share meet their targets on placement estimates.
 - Layout to GDS by `make gds` from committed files: global route without overflow (grt-1), detailed route on M2 to M7 in 3 h 29 min at 8 threads with 4 router markers left (route-1), fill and decap after the router, the post-route ECO stage, extraction and GDS.
+- The post-route ECO stage times on its own extraction read back for each corner (its setup figure equals the command's) and repairs by threshold swaps only, which leave placement and wires as routed: 4,202 LVT-to-SLVT swaps for setup, 88 one step slower for hold, 22 slew drivers to SLVT (eco-2).
 - The outline is fixed in the floorplan script from the measured synthesis area of synth-2: core 235.548 x 196.290 um, die 237.708 x 198.450 um (47,173 um2).
-- The first full `signoff` run (signoff-1, both modes, every corner, on the GDS of `make gds`) has completed: SIGNOFF FAIL. These checks pass: lock, size, design, structure, bench, coverage, placement, grid, equiv, macros, gatesim, power, mutants, rtl, parasitics, corners, exceptions, constrained, clocks, sdc, ir and goals; levels, faults, frozen, rebuilt and antenna are not applicable and record wrote `runs/signoff.csv` (the tool's lines are in `runs/signoff-1.rst`).
-- The own checks on the final layout of route-1, run by `make signoff` after the command, all pass: scan flush (15 + 1 chains), four-state reset, clock tree (insertion 308.0 ps, skew 62.6 ps at SS on the flow's extraction), port insertion (worst -24.9 ps from the mean) and size.
+- Two full `signoff` runs in both modes at every corner on the GDS of `make gds`: signoff-1 (commit `cf4bdee`, SIGNOFF FAIL, `runs/signoff-1.rst`) and signoff-2 (commit `1a53f08`, SIGNOFF OPEN: every failing item is a row of `signoff/pending`). In signoff-2 these pass: lock, size, design, bench, placement, structure, coverage, grid, crossings, equiv, lvs, parasitics, gatesim, corners, macros, power, mutants, drc, ir, rtl, exceptions, clocks, constrained, sdc and goals; frozen, rebuilt, antenna, levels and faults are not applicable; record wrote `runs/signoff.csv`. Hold now passes at every corner, and the crossing entries and the shift-mode reset delay were corrected after signoff-1.
+- The own checks on the final layout, run by `make signoff` after the command, all pass on signoff-2's layout (figures in `runs/signoff-2.rst`).
 
 Open (each `signoff` miss is a row of `signoff/pending`):
-- The block is not signed off. signoff-1 fails crossings, routing, drc, lvs, electrical and slack. Every failing item that still fails is a row of `signoff/pending`; the drc and lvs rows were removed after the partial rerun described under DRC and LVS.
-- Routing: in signoff-1, 35,133 minimum-area and 20,272 corner-spacing markers, against 4 at the router's end, because the ECO stage wrote its database after extraction, which drops the router's patch wires. The stage was changed after the run (commit `5d2ead2`) to apply its swaps to the routed database read afresh; rebuilt with it, the final DEF holds 267,801 patch shapes in its nets (none in signoff-1's), but no full `signoff` run has judged that layout yet.
-- Setup at SS is -137.4 ps over 4,058 endpoints in `signoff`, in the lanes' one-cycle update loop. The ECO stage read +116.8 ps on its own extraction and so swapped nothing. Why its extraction reads 254 ps better is not yet found (one likely cause, not yet checked: its parasitics are not applied to the slow scene); this is the first thing to mend.
-- Hold at FF is -6.6 ps at 26 SRAM data and address pins in `signoff` (-29.3 ps on the flow's own extraction). Delay cells need a place-and-route ECO, which does not exist yet.
-- DRC and LVS: in signoff-1, 27 M2 wires were missing from the GDS and the deck found corner-spacing and V1 enclosure markers. A partial rerun of drc and lvs on the layout rebuilt after the ECO fix (`runs/signoff-1.rst`) finds none of them in the windows the deck ran, so their rows were removed; the full run on that layout is still to be made. The router's own 4 markers are M4 spacing between stacked SRAMs, which the floorplan places with no gap; the routing check of the rerun finds only these 4.
-- 525 pins exceed the 320 ps slew limit at SS, and 18 ports meet logic with no buffer; the flow repairs slew against the library limits and inserts no port buffers.
-- Crossings: the configuration names a three-stage reset synchronizer where the design resets its port registers from the second stage, and a shift-mode entry matches nothing. The shift SDC gives the raw resets 5 ns of input delay and a 1 ns maximum delay (setup -4.38 ns in shift mode).
+- The block is not signed off: signoff-2 leaves routing, electrical and slack open.
+- Setup at SS is -57.9 ps over 891 endpoints (signoff-2). The paths run from the lanes' `stage5_select` registers through the select fanout and eight-cell MAJ ripple chains that ABC made of the metric update's compares when it mapped the flat design; every cell on them is already SLVT.
+- 232 pins exceed the 320 ps slew limit at SS (210 at TT, 261 at FF) on 27 buffer nets of 30 to 130 loads whose routed wires came out longer than the estimates, and 18 ports meet logic with no buffer.
+- Routing: the router's 4 M4 spacing markers between stacked SRAMs, which the floorplan places with no gap.
+- The fixes for the four items above are committed on branch `flow-b` and not yet routed: the metric update mapped by ABC on its own (the worst `stage5_select` path has 332 ps of slack in its synthesized netlist against 176 ps; 1% more cell area, 139,252 cells), a 2.16 um gap between stacked SRAMs, a buffer on every data port, repairs with a 60 ps setup margin, a 20% slew margin and a fanout bound of 32, and a 15 ps hold margin. They change synthesis and the floorplan, so the whole flow reruns; its detailed route takes about 3.5 hours.
 - The detailed router needs the whole 47 GB of the machine (peak 47.8 GB, with a swap file added outside the repository); the cause is not found.
-- RTL freeze is not declared: the crossing and port-buffer findings may still call for RTL changes.
-- `scan_en` is now repaired before global routing; its slew after routing is part of the slew miss above.
+- `scan_en` is repaired before global routing; its slew after routing is part of the slew miss above.
 - Nineteen ports pass one gate before their registers (`m_llr_*_tready` into the output queue's load enable, `ring_in_valid` and `ring_in_data` through the ring node's reset gate and read multiplexer), as the interface section on ports explains.
 - In four-state simulation with both resets at their minimum length from power-up, the configuration handshake stays unknown, because the core leaves reset before the ring's request register is reset. The control outputs stay known in the idle run, and in silicon the 48-cycle rule discards a copy taken in that window.
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
