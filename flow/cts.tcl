@@ -103,7 +103,7 @@ source flow/clock_gate_split.tcl
 
 # The gate copies spread each enable net over its register clusters, so its slew is repaired before the tree.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin 10
 detailed_placement
 
 clock_tree_synthesis \
@@ -140,7 +140,7 @@ repair_clock_nets
 write_db $out_dir/cts_hooked.odb
 
 # repair at SS and FF together, hold with a margin at FF
-repair_timing -setup -setup_margin 0 -repair_tns $cts_repair_tns -max_passes 1 -max_utilization 75
+repair_timing -setup -setup_margin $setup_margin -repair_tns $cts_repair_tns -max_passes 1 -max_utilization 75
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 10
 global_connect
 detailed_placement

@@ -16,7 +16,8 @@ set clock_leaf_buffers {6 BUFx3_ASAP7_75t_SL 12 BUFx4f_ASAP7_75t_SL 1000000 BUFx
 set clock_sram_buffer BUFx6f_ASAP7_75t_SL
 set clock_sram_gap 2.5
 # hold margin in ps, repaired at SS and FF together
-set hold_margin 10
+# 10 ps left -6.6 ps at FF at SRAM data pins and input ports after routing (signoff-1)
+set hold_margin 15
 set clock_gate_and AND2x2_ASAP7_75t_SL
 # share of violating endpoints that setup repair takes on after the tree
 set cts_repair_tns 5

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 # global-route parasitics every buffer on it starts an incremental route.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
@@ -32,14 +32,14 @@ global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/
 
 # repair against global-route parasitics
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_repair.rpt
 
 if {$grt_repair_timing} {
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 2 -max_utilization 75
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_passes 2 -max_utilization 75
   repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 10
   global_route -start_incremental
   detailed_placement

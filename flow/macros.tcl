@@ -42,10 +42,10 @@ lassign [macro_size fakeram_256x128] wide_width wide_height
 set west_outer [expr {$core_margin + $port_strip}]
 set west_inner [expr {$west_outer + $narrow_width + $macro_channel}]
 set bottom_row [expr {$core_margin + $port_strip}]
-set middle_row [expr {$bottom_row + $narrow_height}]
-set top_row [expr {$middle_row + $narrow_height}]
+set middle_row [expr {$bottom_row + $narrow_height + $macro_stack_gap}]
+set top_row [expr {$middle_row + $narrow_height + $macro_stack_gap}]
 if {$top_row + $narrow_height > $core_top - $port_strip} {
-  error "west columns need [expr {3 * $narrow_height + 2 * $port_strip}] um of core height, have $core_height"
+  error "west columns need [expr {3 * $narrow_height + 2 * $macro_stack_gap + 2 * $port_strip}] um of core height, have $core_height"
 }
 
 place_macro -macro_name $core_prior_a -location [list $west_outer $bottom_row] -orientation MY

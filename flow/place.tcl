@@ -11,11 +11,18 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
+# port buffers
+# Every data port meets one buffer before any logic (electrical rule, 18 ports without one in
+# signoff-1). buffer_ports skips a port under case analysis, so scan_en is freed for it.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set_case_analysis 0 [get_ports scan_en]
+
 # electrical repair
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 global_connect
 detailed_placement
 

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # Kept apart from placement because on 140,000 cells it had not finished its first pass after
 # half an hour; the worst fifth of the violating endpoints, two passes.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 2 -max_utilization 75
+repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_passes 2 -max_utilization 75
 global_connect
 detailed_placement
 optimize_mirroring
