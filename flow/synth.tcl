@@ -12,7 +12,13 @@ foreach lib [concat [corner_libs SS] $macro_libs] {
 read_slang -D SYNTHESIS --top ldm_demapper --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top ldm_demapper
 
-# coarse synthesis, flattened
+# coarse synthesis, flattened but for the lanes' metric update
+# The update is mapped by ABC on its own and flattened after it. Inside the whole design ABC relaxed
+# its compares, which had 176 ps of slack in the synthesized netlist, into ten-cell MAJ ripple chains
+# (area recovery up to ABC's own critical path), and the routed layout then missed setup on them by up
+# to 137 ps (signoff-1). Mapped alone, the same paths have 332 ps in the synthesized netlist for 1%
+# more cell area. The module holds no register, so every register keeps its name.
+setattr -mod -set keep_hierarchy 1 {search_lane_update*}
 synth -flatten -top ldm_demapper -booth -run :fine
 
 # fine mapping without the kit's adder cells
@@ -49,6 +55,8 @@ puts $handle "set_load 3.9"
 close $handle
 abc -script flow/abc_delay.script {*}$abc_libs {*}$dff_dont_use -constr $constraint_file -D $period_ps
 
+setattr -mod -unset keep_hierarchy {search_lane_update*}
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
