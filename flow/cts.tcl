@@ -9,10 +9,6 @@ read_db $out_dir/repair.odb
 set_dont_use $dont_use
 set ::clock_tree_built 0
 read_sdc $::env(FLOW_SDC)
-# Fanout bound for the electrical repairs (a flow setting; neither Liberty nor the SDC limits fanout).
-# The 27 nets over the slew limit after routing in signoff-1 were buffer nets of 30 to 130 loads,
-# whose routed wires came out longer than the estimates.
-set_max_fanout 32 [current_design]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
@@ -137,10 +133,6 @@ close $handle
 # timing with the tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-# Fanout bound for the electrical repairs (a flow setting; neither Liberty nor the SDC limits fanout).
-# The 27 nets over the slew limit after routing in signoff-1 were buffer nets of 30 to 130 loads,
-# whose routed wires came out longer than the estimates.
-set_max_fanout 32 [current_design]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
