@@ -23,6 +23,9 @@ eco-1       cf4bdee   ECO, extracted   +116.8    0.0          -15.4 / -29.3     
 signoff-1   cf4bdee   signoff          -137.4    -143.3       FF -6.6                 fail  21,513 cells      ``signoff-1.rst``
 eco-2       1a53f08   ECO, extracted   -57.9     -18.3        +17.7 / +0.1            4     21,513 cells      ``signoff-2.rst``
 signoff-2   1a53f08   signoff          -57.9     -18.3        +2.1                    open  21,513 cells      ``signoff-2.rst``
+synth-3     188b647   synthesis                                                             18,148 cells      ``place-3.rst``
+gpl-3       188b647   global placement -77.2     -4.3         -9.7 / -14.0                  19,809 cells      ``place-3.rst``
+place-3     188b647   placement        -39.6     -0.7         +8.3 / -14.1                  19,972 cells      ``place-3.rst``
 =========== ========= ================ ========= ============ ============= ========= ===== ================= ======================
 
-The area column gives the standard-cell area without the macros (7,022 um2) and without taps. Global placement of gpl-1 and gpl-2 was timing driven, and their figures are before placement repair. Runs cts-1 and cts-2 used earlier states of the clock tree stage of 7b30fc2 (marked with an asterisk), whose differences ``cts-2.rst`` gives, and their timing has propagated clocks. The commit is that of the RTL for the synthesis and global placement rows, and that of the flow scripts for place-2, whose RTL is def2972.
+The area column gives the standard-cell area without the macros (7,022 um2) and without taps. Global placement of gpl-1 and gpl-2 was timing driven, and their figures are before placement repair. Runs cts-1 and cts-2 used earlier states of the clock tree stage of 7b30fc2 (marked with an asterisk), whose differences ``cts-2.rst`` gives, and their timing has propagated clocks. The commit is that of the RTL for the synthesis and global placement rows up to gpl-2, and that of the flow scripts for place-2 and the later rows, whose RTL is def2972; synth-3 differs from synth-2 in the synthesis script only.

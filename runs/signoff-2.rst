@@ -119,4 +119,4 @@ Own checks on the final layout, run by ``make signoff`` after the command (``bui
     PORT INSERTION PASS  537 port registers, largest difference from the mean -24.9 ps (limit 40 ps at SS and FF)
     SIZE PASS            core 235.548 x 196.290 um, starting utilization 53.9 % (target 54 % within 0.5 points)
 
-Flow changes made after this run, on branch ``flow-b`` and not yet routed, are listed in the README under Open.
+Flow changes made after this run (merged at 6495f97, not yet routed) are listed in the README under Open and in ``runs/place-3.rst``.

@@ -47,7 +47,7 @@ Open (each `signoff` miss is a row of `signoff/pending`):
 - Setup at SS is -57.9 ps over 891 endpoints (signoff-2). The paths run from the lanes' `stage5_select` registers through the select fanout and eight-cell MAJ ripple chains that ABC made of the metric update's compares when it mapped the flat design; every cell on them is already SLVT.
 - 232 pins exceed the 320 ps slew limit at SS (210 at TT, 261 at FF) on 27 buffer nets of 30 to 130 loads whose routed wires came out longer than the estimates, and 18 ports meet logic with no buffer.
 - Routing: the router's 4 M4 spacing markers between stacked SRAMs, which the floorplan places with no gap.
-- The fixes for the four items above are committed on branch `flow-b` and not yet routed: the metric update mapped by ABC on its own (the worst `stage5_select` path has 332 ps of slack in its synthesized netlist against 176 ps; 1% more cell area, 139,252 cells), a 2.16 um gap between stacked SRAMs, a buffer on every data port, repairs with a 60 ps setup margin, a 20% slew margin and a fanout bound of 32, and a 15 ps hold margin. They change synthesis and the floorplan, so the whole flow reruns; its detailed route takes about 3.5 hours.
+- The fixes for the four items above are in the flow from commit `6495f97` on and not yet routed: the metric update mapped by ABC on its own (the worst `stage5_select` path has 332 ps of slack in its synthesized netlist against 176 ps; 1% more cell area, 139,252 cells), a 2.16 um gap between stacked SRAMs, a buffer on every data port, repairs with a 60 ps setup margin and a 20% slew margin, and a 15 ps hold margin. Through placement (place-3, `runs/place-3.rst`) setup reads -39.6 ps and TNS -0.70 ns against -71.1 ps and -12.3 ns in place-2. A fanout bound of 32 tried in the same run strung weak buffers in series (setup -333 ps) and was taken out. These changes rerun the whole flow, whose detailed route takes about 3.5 hours, so `make signoff` at the current commit rebuilds a layout that no sign-off run has judged yet; signoff-2's layout is that of `1a53f08`.
 - The detailed router needs the whole 47 GB of the machine (peak 47.8 GB, with a swap file added outside the repository); the cause is not found.
 - `scan_en` is repaired before global routing; its slew after routing is part of the slew miss above.
 - Nineteen ports pass one gate before their registers (`m_llr_*_tready` into the output queue's load enable, `ring_in_valid` and `ring_in_data` through the ring node's reset gate and read multiplexer), as the interface section on ports explains.
