@@ -29,4 +29,8 @@ Placement (place-3, ``build/flow/reports/place_summary.txt``; 305 input and 230 
     hold WNS at ss           8.3 ps
     hold WNS at ff         -14.1 ps
 
-Place-2 read -71.1 ps and -12.3 ns at the same point. The setup repair, clock tree, global and detailed route of this flow had not finished when this record was written.
+Place-2 read -71.1 ps and -12.3 ns at the same point.
+
+Setup repair (repair-3, 60 ps margin, 14 minutes; ``build/flow/reports/repair_summary.txt``): setup WNS +27.1 ps, TNS 0, with 55 endpoints still inside the margin, 1,231 cells resized and 3 buffers added; SLVT 10.3%, cell area 19,974 um2. Repair-2 ended at +0.7 ps with no margin.
+
+The clock tree, global and detailed route of this flow had not finished when this record was written.
