@@ -16,6 +16,7 @@
   "rtl/search_lane_first_child.sv",
   "rtl/search_lane_radius.sv",
   "rtl/search_lane_update.sv",
+  "rtl/search_lane_tests.sv",
   "rtl/search_lane.sv",
   "rtl/llr_unit.sv",
   "rtl/ring_node.sv",

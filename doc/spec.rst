@@ -361,3 +361,5 @@ The immediate assertions are checked only after their unit has seen its reset. E
 The slot select is replicated by commit ``52ba268``, for the reason given by run synth-4 in the run table. Mapping the metric update on its own addressed one half of the setup miss of signoff-2. The other half lies on paths from the slot select of stage 5, which drove every operand bit of a slot's metric registers through one buffer tree of about 380 loads. The select is now registered once for the ML metric, once for each of the 20 minima, and once for the ML bits, the ML found flag and the slot control, so no select register drives more than 25 loads. The copies are equal by construction and carry a keep attribute, because synthesis would otherwise merge them. The change adds 252 flip-flops and 24.5 um2 of cells, and the outline stays as fixed.
 
 The ML metric and the minima of each slot have a clock gate of their own (``metric_gate``), for the reason given by run synth-5 in the run table. Synthesis had gated them behind the slot gate on their register enable, which passes the stop and skip compares of stage 5, and the placement stage moves such a gate onto the root clock and copies it to every cluster of the slot's registers, so its enable missed setup after placement (place-4). Whether a leaf ends its cell needs no compare, so the new gate opens exactly on the leaf updates, decoded from flip-flops, and its registers are written with no enable. Every register holds the same value in every cycle as before. The context and search state registers behind the slot gate and the result register keep enables that pass the compares, because the end of a cell at an inner node is decided by them.
+
+The stop and skip tests of stage 5 and the end-of-cell decision that follows from them are a module of their own (``search_lane_tests``), and the context registers of each slot have a clock gate of their own (``context_gate``), for the reason given by run synth-6 in the run table. After synth-5 the worst endpoints of place-5 were the enables of the context gates, 170.9 ps short: the skip compare had become a ripple chain of 290 ps inside the whole design, and the enable that synthesis gave the context behind the slot gate was ANDed with the slot gate's enable by the placement stage on its way to the gate copies. The new module is mapped on its own, as the metric update is, and holds the same expressions; an assertion checks its decision against the next node that stage 5 selects. The context is written on a load alone, which always comes with the slot gate open, so its own gate opens on the load and its registers are written with no enable. Every register holds the same value in every cycle as before.

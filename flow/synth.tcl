@@ -17,8 +17,13 @@ hierarchy -check -top ldm_demapper
 # its compares, which had 176 ps of slack in the synthesized netlist, into ten-cell MAJ ripple chains
 # (area recovery up to ABC's own critical path), and the routed layout then missed setup on them by up
 # to 137 ps (signoff-1). Mapped alone, the same paths have 332 ps in the synthesized netlist for 1%
-# more cell area. The module holds no register, so every register keeps its name.
-setattr -mod -set keep_hierarchy 1 {search_lane_update*}
+# more cell area. The stop and skip tests of stage 5 are mapped alone for the same reason: their
+# compares feed the end-of-cell decision and through it the slot's load and state enables, which
+# reach clock gates across the lane, and inside the whole design ABC made them ripple chains too
+# (place-5: 290 ps from the metric register to the test result). The modules hold no register, so
+# every register keeps its name.
+set separate_modules {search_lane_update* search_lane_tests*}
+foreach module $separate_modules { setattr -mod -set keep_hierarchy 1 $module }
 synth -flatten -top ldm_demapper -booth -run :fine
 
 # fine mapping without the kit's adder cells
@@ -55,7 +60,7 @@ puts $handle "set_load 3.9"
 close $handle
 abc -script flow/abc_delay.script {*}$abc_libs {*}$dff_dont_use -constr $constraint_file -D $period_ps
 
-setattr -mod -unset keep_hierarchy {search_lane_update*}
+foreach module $separate_modules { setattr -mod -unset keep_hierarchy $module }
 flatten
 splitnets
 opt_clean -purge

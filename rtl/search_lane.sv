@@ -780,6 +780,10 @@ module search_lane
   logic [SAMPLE_WIDTH-1:0] next_value5;
   logic [LABEL_WIDTH-1:0] next_label5;
   logic advance5;
+  logic final_direct;
+  logic load_direct;
+  logic result_free;
+  logic direct_free;
 
   // a one-hot select keeps the slot decode out of the update loop
   always_comb begin
@@ -801,9 +805,6 @@ module search_lane
   end
 
   assign leaf5 = stage5_level == 2'd3;
-  assign stage5_flagged = stage5_distance > stop_radius;
-  assign over_skip5 = stage5_metric > skip_radius;
-  assign descend5 = !leaf5 && !stage5_flagged && !over_skip5;
   assign budget_spent5 = stage5_budget_spent;
 
   // a burst's last leaf is the one with no leaf of its slot behind it
@@ -870,7 +871,33 @@ module search_lane
     end
   end
 
-  assign final5 = stage5_valid && (stage5_copy || (last5 && (budget_spent5 || !next_valid5)));
+  search_lane_tests tests (
+    .distance        (stage5_distance),
+    .metric          (stage5_metric),
+    .stop_radius     (stop_radius),
+    .skip_radius     (skip_radius),
+    .valid           (stage5_valid),
+    .copy            (stage5_copy),
+    .leaf            (leaf5),
+    .last            (last5),
+    .budget_spent    (budget_spent5),
+    .more            (stage5_sibling.more),
+    .backtrack_valid (stage5_backtrack_valid),
+    .direct_free     (direct_free),
+    .result_free     (result_free),
+    .flagged         (stage5_flagged),
+    .over_skip       (over_skip5),
+    .descend         (descend5),
+    .final_node      (final5),
+    .final_direct    (final_direct),
+    .load_direct     (load_direct)
+  );
+
+  // the end-of-cell decision of the tests module is the one that the next node above implies
+  always_ff @(posedge clk) begin
+    if (!reset)
+      assert (!reset_seen || final5 == (stage5_valid && (stage5_copy || (last5 && (budget_spent5 || !next_valid5)))));
+  end
   assign advance5 = stage5_valid && last5 && !stage5_copy;
 
   // end of cell at a leaf
@@ -916,21 +943,15 @@ module search_lane
   end
 
   // result register and cell turnover
-  logic final_direct;
-  logic load_direct;
   logic load_empty;
   logic [SLOTS-1:0] empty_select;
   logic [SLOTS-1:0] load;
   logic [SLOTS-1:0] stage5_hit;
   search_state_t load_state;
   logic result_valid_next;
-  logic result_free;
-  logic direct_free;
 
   // result_free and direct_free are registered a cycle ahead, so the result register's own
   // flip-flop and its fanout stay out of the slot load enables
-  assign final_direct = final5 && result_free;
-  assign load_direct = final5 && direct_free;
   assign load_empty = start_ready && !load_direct && !(&slot_busy);
   assign start_take = load_direct || load_empty;
 
@@ -1013,6 +1034,7 @@ module search_lane
     logic gated_clock;
     logic metric_write;
     logic metric_clock;
+    logic context_clock;
     logic busy;
     logic done;
     logic waiting;
@@ -1050,6 +1072,15 @@ module search_lane
       .enable      (metric_write),
       .test_enable (scan_en),
       .gated_clk   (metric_clock)
+    );
+
+    // The context is written on the slot's loads alone. Behind the slot gate, synthesis would gate it
+    // again on that enable and the placement stage would AND the two enables on the way to the copies.
+    clock_gate context_gate (
+      .clk         (clk),
+      .enable      (load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (context_clock)
     );
 
     always_comb begin
@@ -1161,10 +1192,8 @@ module search_lane
     assign metric.minimum = minimum;
     assign metric.found = found;
 
-    always_ff @(posedge gated_clock) begin
-      if (load[s])
-        cell_data <= start_cell;
-    end
+    always_ff @(posedge context_clock)
+      cell_data <= start_cell;
 
     // view for stage 0, decoded from the slot's own registers in parallel with the pick
     assign sibling_level = (state.level == 2'd3) ? 2'd2 : state.level;
