@@ -2,7 +2,7 @@ source flow/kit.tcl
 source flow/settings.tcl
 source flow/cts_settings.tcl
 set out_dir $::env(FLOW_OUT)
-set_thread_count 8
+set_thread_count $::env(FLOW_THREADS)
 
 read_libraries
 read_db $out_dir/repair.odb

@@ -5,7 +5,7 @@ source flow/route_settings.tcl
 source flow/eco_procs.tcl
 set out_dir $::env(FLOW_OUT)
 set reports $out_dir/reports/eco
-set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set_thread_count $::env(FLOW_ROUTE_THREADS)
 
 read_libraries
 read_db $out_dir/eco_placed.odb

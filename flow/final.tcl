@@ -1,7 +1,7 @@
 source flow/kit.tcl
 source flow/settings.tcl
 set out_dir $::env(FLOW_OUT)
-set_thread_count 8
+set_thread_count $::env(FLOW_THREADS)
 
 read_libraries
 read_db $out_dir/[expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "eco"}].odb

@@ -1,11 +1,16 @@
 FLOW_OUT ?= build/flow
 FLOW_SDC ?= constraints/func.sdc
-FLOW_THREADS ?= 8
+# Thread counts are part of each stage's command, so a changed count reruns the stage. The router ran
+# pass 0 of route-1 at 7.5 of its 8 threads (6 h 58 min of CPU in 56 min), and its memory grew by
+# 0.3 GB a thread (13.9 GB at 6 threads, 14.5 GB at 8, at 10% of pass 0), so it gets 14 of the 15
+# cores. CI sets FLOW_THREADS=8, as its flow job runs beside the mutants.
+FLOW_THREADS ?= 14
+FLOW_ROUTE_THREADS ?= 14
 FLOW_GPL_TIMING ?= 1
 FLOW_ROUTE_MEMORY_GB ?= 56
 SIGNOFF_CONFIG ?= signoff/ldm_demapper.toml
 PYTHON ?= python3
-export FLOW_OUT FLOW_SDC FLOW_THREADS
+export FLOW_OUT FLOW_SDC FLOW_THREADS FLOW_ROUTE_THREADS
 
 ifeq ($(wildcard design.json),)
 RTL_FILES ?= rtl/ldm_pkg.sv $(filter-out rtl/ldm_pkg.sv,$(wildcard rtl/*.sv))
@@ -67,14 +72,14 @@ route: grt
 	flow/swap.sh $(FLOW_ROUTE_MEMORY_GB)
 	flow/stage.sh route $(FLOW_OUT)/route.odb \
 	  "$(FLOW_OUT)/grt.odb $(FLOW_SDC) flow/route.tcl $(route_common)" \
-	  openroad -no_init -threads 8 -exit flow/route.tcl
+	  openroad -no_init -threads $(FLOW_ROUTE_THREADS) -exit flow/route.tcl
 	@tail -n 3 $(FLOW_OUT)/logs/route.log
 
 eco: route
 	flow/swap.sh $(FLOW_ROUTE_MEMORY_GB)
 	flow/stage.sh eco $(FLOW_OUT)/eco.odb \
 	  "$(FLOW_OUT)/route.odb $(FLOW_SDC) flow/eco.tcl flow/eco_procs.tcl flow/eco_apply.tcl flow/eco_route.tcl $(route_common)" \
-	  sh -c '$(openroad_run) flow/eco.tcl && $(openroad_run) flow/eco_apply.tcl && $(openroad_run) flow/eco_route.tcl'
+	  sh -c '$(openroad_run) flow/eco.tcl && $(openroad_run) flow/eco_apply.tcl && openroad -no_init -threads $(FLOW_ROUTE_THREADS) -exit flow/eco_route.tcl'
 	@cat $(FLOW_OUT)/reports/eco_summary.txt
 
 final: eco

@@ -3,8 +3,9 @@ source flow/settings.tcl
 source flow/cts_settings.tcl
 source flow/route_settings.tcl
 set out_dir $::env(FLOW_OUT)
-# The router's result depends on the thread count, so it is fixed here.
-set_thread_count 8
+# The router's result depends on the thread count, which flow.mk fixes (FLOW_ROUTE_THREADS) and puts
+# on the stage's command line, so that a changed count reruns the stage.
+set_thread_count $::env(FLOW_ROUTE_THREADS)
 
 read_libraries
 read_db $out_dir/grt.odb
