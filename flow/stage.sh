@@ -27,7 +27,10 @@ fi
 
 rm -f "$stamp"
 echo "$name: running, log in $log"
-"$@" > "$log" 2>&1 &
+# wall time and the peak resident memory of the stage's largest process, for the run records
+usage=$out_dir/reports/$name.usage
+rm -f "$usage"
+/usr/bin/time -o "$usage" -f "%e %M" "$@" > "$log" 2>&1 &
 pid=$!
 
 # stall watchdog
@@ -62,4 +65,8 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 echo "$digest" > "$stamp"
+if [ -f "$usage" ]; then
+  read -r seconds kilobytes < "$usage"
+  echo "$name $(date -u +%Y-%m-%dT%H:%MZ) wall $seconds s, peak $((kilobytes / 1024)) MB" >> $out_dir/reports/stage_usage.txt
+fi
 echo "$name: done"
