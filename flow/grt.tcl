@@ -40,7 +40,7 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/grt_conge
 if {$grt_repair_timing} {
   estimate_parasitics -global_routing
   set_debug_level RSZ repair_setup 1
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_passes 2 -max_iterations $repair_iterations -max_utilization 75
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 20 -max_passes 2 -max_iterations $repair_iterations -max_utilization 75
   repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 10 -verbose
   global_route -start_incremental
   detailed_placement

@@ -1,8 +1,11 @@
 # global route
 set layer_adjustment 0.25
-# Timing repair waits for extraction. Global-route parasitics read setup about 50 ps worse than the
-# tree's estimate, and one repair pass over 150,000 cells did not finish in 20 minutes.
-set grt_repair_timing 0
+# Setup is repaired on global-route parasitics to a margin of their 99th percentile optimism against
+# the extraction of the routed layout (67.8 ps, run margin-1); placement estimates after the tree were
+# 131.0 ps optimistic there, mostly on nets of 32 loads or more. The repair is bounded by
+# repair_iterations and prints each endpoint.
+set grt_repair_timing 1
+set grt_setup_margin 70
 
 # detailed route
 # In route-1 the marker count reached its last value (4) at pass 5 and held it for 58 more passes

@@ -34,6 +34,7 @@ synth-5     f25533f   synthesis                                                 
 gpl-5       8e60235   global placement    -115.0    -10.0        -9.7 / -14.3                  19,846     ``place-4.rst``
 place-5     8e60235   placement           -170.9    -23.0        +7.8 / -13.8                  20,426     ``place-4.rst``
 eco-3       13ce790   ECO, placed         -38.8     -5.0         +18.0 / +5.0                  21,571     ``eco-3.rst``
+synth-6     0144122   synthesis                                                                18,236     ``synth-6.rst``
 =========== ========= =================== ========= ============ ============= ========= ===== ========== ============================
 
 The area column gives the standard-cell area without the macros (7,022 um2) and with the taps. Global placement of gpl-1 and gpl-2 was timing driven, and their figures are before placement repair. Run grt-2 is the global route stage of 64b3fc0 with other layer adjustments, on the database of route-1. Runs cts-1 and cts-2 used earlier states of the clock tree stage of 7b30fc2 (marked with an asterisk), whose differences ``cts-2.rst`` gives, and their timing has propagated clocks. The commit is that of the RTL for the synthesis and global placement rows up to gpl-2, and that of the flow scripts for place-2 and the later rows, whose RTL is def2972; synth-3 differs from synth-2 in the synthesis script only. Synth-4 has the RTL of 52ba268 and the synthesis script of synth-3. Run eco-3 stops before the detailed route, which did not fit in memory; its timing has the extraction of route-1 on every net except the nets of the cells that it adds, which carry placement estimates.

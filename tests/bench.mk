@@ -20,7 +20,7 @@ BENCH_BINARY = $(BENCH_DIR)/obj/V$(BENCH_TOP)
 bench-build:
 	@test -f $(BENCH_DESIGN) || { echo "bench: $(BENCH_DESIGN) is missing"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
 	  -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
 	  $(BENCH_INCLUDES) $(BENCH_SOURCES) $(BENCH_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
