@@ -41,7 +41,13 @@ if {$grt_repair_timing} {
   estimate_parasitics -global_routing
   set_debug_level RSZ repair_setup 1
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 20 -max_passes 2 -max_iterations $repair_iterations -max_utilization 75
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 10 -verbose
+  # The repair is bounded by buffer count: in grt-6 it went on adding about one buffer a move for 13
+  # minutes, with one endpoint left under zero (-4.6 ps) of the 2,334 under the margin. At the bound
+  # it stops with RSZ-0060 and keeps the buffers it has inserted.
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -max_buffer_percent 1 -verbose} message]} {
+    if {$message ne "RSZ-0060"} { error $message }
+    puts "hold repair stopped at its buffer bound"
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out_dir/reports/grt_congestion_timing.rpt
