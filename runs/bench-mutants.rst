@@ -34,7 +34,7 @@ draw  survivor                                                          reading
 111   ``descend5`` stuck at 0 in the ``next_valid5`` logic of lane 1     Caught now by ``test=budget`` with the ``exhausted`` case.
 ===== ================================================================= ==================================================================
 
-The ``exhausted`` case (320 cells, QPSK and 16QAM with scale 0) holds searches that end below the budget, with a weak second stream or a negative ``r22``. Each of the three caught mutants was applied by hand to a scratch copy of the RTL, and only the budget run failed on it, with seeds 1 to 6. The four remaining survivors were read in the RTL and simulated by hand in the same way, and all ten runs pass on each. A new ``signoff`` run on commit 9ad4e85 (six cores, 434 s for the mutants) confirms it: 28 of 30 caught over all modules and 18 of 20 in control logic, with only 13, 27, 91 and 98 surviving.
+The ``exhausted`` case (320 cells, QPSK and 16QAM with scale 0) holds searches that end below the budget, with a weak second stream or a negative ``r22``. Each of the three caught mutants was applied by hand to a scratch copy of the RTL, and only the budget run failed on it, with seeds 1 to 6. The four remaining survivors were read in the RTL and simulated by hand in the same way, and all ten runs pass on each. A new ``signoff`` run on commit 9ad4e85 (six cores, 434 s for the mutants) confirms it: 28 of 30 caught over all modules and 18 of 20 in control logic, with only 13, 27, 91 and 98 surviving. On the RTL of commit 0144122 (synth-6), ``make mutants MUTANT_JOBS=7`` (392 s for the mutants) caught 29 of 30 over all modules and 18 of 20 in control logic. The survivors are the ``handshake.configured`` mutant (draw 15 in that run, 13 above), 91 and 98, read as above.
 
 Weakness found on the way: the RTL's immediate assertions fire from an all-ones start before the reset has acted (``rtl/cell_ingress.sv``), because the reset flag itself starts inactive. ``make bench`` and the sign-off bench start from zeros and are not affected, and gate-level runs have no assertions.
 

@@ -13,10 +13,10 @@ The block is not signed off. The last full `signoff` run, signoff-2, gave SIGNOF
 | core clock | 995.328 MHz (1.004694 ns) at SS, OCV 5% | not met: setup WNS -57.9 ps, 891 endpoints, TNS -18.3 ns at SS in `signoff` on the routed layout after the ECO's threshold swaps (-137.4 ps in signoff-1) | signoff-2 |
 | hold | met at SS and FF | met at every corner in both modes, worst +2.1 ps in `signoff` | signoff-2 |
 | sustained throughput | at most 50 cycles per cell | 49.86 | bench `test=workload` |
-| placed standard cells | about 48,000 planned, corrected to about 140,000 | 148,416 routed | route-1 |
-| synthesized cells | at most 1.5 x 96,000 logic cells | 138,355 (23,094 flip-flops) with the RTL of this commit; 136,702 in the layout of signoff-2 | synth-5, synth-2 |
+| placed standard cells | about 48,000 planned, corrected to about 140,000 | 154,540 at global route with the RTL of this commit; 148,416 routed in signoff-2's layout | grt-6, route-1 |
+| synthesized cells | at most 1.5 x 96,000 logic cells | 140,526 (23,094 flip-flops) with the RTL of this commit; 136,702 in the layout of signoff-2 | synth-6, synth-2 |
 | SLVT share | at most 35% of cells | 14.0% after the ECO | eco-2 |
-| starting utilization | 54% | 54.5% with the RTL of this commit; 53.9% in the layout of signoff-2 | synth-5, synth-2 |
+| starting utilization | 54% | 54.6% with the RTL of this commit; 53.9% in the layout of signoff-2 | synth-6, synth-2 |
 | outline | 1.2:1 rectangle, die area at most 47,180 um2 | core 235.5 x 196.3 um, die 237.7 x 198.5 um (47,173 um2) | synth-2 |
 | scan | full scan, 15 + 1 chains | 15 chains on core_clk and 1 on ring_clk, stitched by location; flushed on the final netlist | signoff-2 |
 | clock insertion and skew | at most 350 ps and 80 ps at SS | 308.0 ps and 62.6 ps at SS, 208.2 ps and 46.6 ps at FF, on the routed layout with its extraction | signoff-2 (own check) |
@@ -27,29 +27,31 @@ The block is not signed off. The last full `signoff` run, signoff-2, gave SIGNOF
 
 ## Status
 
-Figures come from the runs in `runs/runs.rst` that each row names. The layout figures are those of signoff-2, the second full `signoff` run, made by `make signoff SIGNOFF_ARGS=--record` at commit `1a53f08` on the GDS that `make gds` built (`runs/signoff-2.rst`); its own-check figures come from the same run. The synthesis figures of this commit are those of synth-5 (`runs/synth-5.rst`). The picture is the GDS of signoff-2's layout drawn by `make layout-picture` (flow/layout_picture.py): SRAMs labelled, standard-cell density in grey, M8 and M9 straps faint, pins coloured by interface; it is committed as a generated file.
+Figures come from the runs in `runs/runs.rst` that each row names. The layout figures are those of signoff-2, the second full `signoff` run, made by `make signoff SIGNOFF_ARGS=--record` at commit `1a53f08` on the GDS that `make gds` built (`runs/signoff-2.rst`); its own-check figures come from the same run. The synthesis figures of this commit are those of synth-6 (`runs/synth-6.rst`), and the layout of this RTL and flow has been built through global routing (gpl-6 to grt-6, `runs/layout-6.rst`). The picture is the GDS of signoff-2's layout drawn by `make layout-picture` (flow/layout_picture.py): SRAMs labelled, standard-cell density in grey, M8 and M9 straps faint, pins coloured by interface; it is committed as a generated file.
 
-RTL freeze was declared at commit `def2972` (specification, RTL freeze). Three changes followed, each with its reason in that section: the core waits 48 cycles after a core reset before it reads the ring's request (the four-state reset run), the slot select register is copied per group of loads (synth-4), and the slot metric registers get a clock gate with an enable from flip-flops (synth-5). The layout of this RTL has been built through placement only (place-5), so `make signoff` at this commit builds a layout that no sign-off run has judged.
+RTL freeze was declared at commit `def2972` (specification, RTL freeze). Four changes followed, each with its reason in that section: the core waits 48 cycles after a core reset before it reads the ring's request (the four-state reset run), the slot select register is copied per group of loads (synth-4), the slot metric registers get a clock gate with an enable from flip-flops (synth-5), and the stage-5 tests with the end-of-cell decision are mapped on their own while each slot's context gets a gate of its own (synth-6). The layout of this RTL has been built through global routing only (grt-6), so `make signoff` at this commit builds a layout that no sign-off run has judged.
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes (`doc/integration.rst`) and the design review table. Every serious finding (O1, O2, L1 to L5, B2) names its test or run there.
-- Bit-exact Python model and twelve vector cases; full-size RTL of every unit with `LANES = 2` and all eight SRAMs; the self-checking testbench passes all ten runs bit-exact in `signoff` (bench), with line and branch coverage of 98.7% and 98.0% and the mutant bars met (28 of 30, 18 of 20 in control logic), checked in CI by `make mutants`.
+- Bit-exact Python model and twelve vector cases; full-size RTL of every unit with `LANES = 2` and all eight SRAMs; the self-checking testbench passes all ten runs bit-exact in `signoff` (bench), with line and branch coverage of 98.7% and 98.0% and the mutant bars met (29 of 30, 18 of 20 in control logic on the RTL of this commit), checked in CI by `make mutants`. `make bench` builds the same testbench with the RTL's immediate assertions on, and CI runs it.
 - Reset from power-up: with both resets at their minimum length, the four-state run of the RTL and of its synthesized netlist ends with every control output known and the status register read over the ring at 0x0010. The RTL's immediate assertions act only after their unit has seen its reset, so runs can start from any state.
 - Constraints by mode, the flow through placement with scan stitching, the floorplan check and early sign-off in CI. CI runs the function checks and the flow through global placement side by side: it passed on commit `93e3086` in about 13.5 minutes on an otherwise idle machine (flow job 805 s, function job 370 s).
 - Layout to GDS by `make gds` from committed files (route-1, eco-2), and two full `signoff` runs in both modes at every corner: signoff-1 (commit `cf4bdee`, SIGNOFF FAIL) and signoff-2 (commit `1a53f08`, SIGNOFF OPEN: every failing item is a row of `signoff/pending`). In signoff-2 25 checks pass, among them crossings, drc, lvs, equiv, rtl, gatesim, power, ir, clocks and sdc.
 - Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at SS and FF each written with one corner loaded, netlists, SPEF, SDC per mode, the insertion report), with their own check, tried on signoff-2's layout (integration notes, Hand-off views).
-- The flow stops a stage whose log has not grown for 20 minutes, every setup repair has an iteration bound and prints each endpoint, and the router stops after 20 passes. The route stage makes sure of 56 GB of memory and swap before it starts, adding a swap file where the machine has less (grt-2).
+- The flow stops a stage whose log has not grown for 20 minutes, every setup repair has an iteration bound and prints each endpoint, every hold repair a buffer bound, and the router stops after 20 passes. Each stage writes its wall time and peak memory to `build/flow/reports/stage_usage.txt`, and the stages and the router run at 14 threads (CI at 8).
+- Clock gate enables (synth-6): the stage-5 tests are mapped for delay and each slot's context has its own gate. The placed design reads -67.8 ps before repair (place-5: -170.9 ps), setup is met after repair (+35.5 ps), after the tree (+14.7 ps, placement estimates) and at global route after its repair to a 70 ps margin (+15.6 ps), with no overflow (`runs/layout-6.rst`).
+- Lane regions: the split lane is the slots' prior fields placed beside the prior SRAMs, which follow the data; with the context gate fixed it costs no timing, and no region is set (`runs/layout-6.rst`). The route stage makes sure of 56 GB of memory and swap before it starts, adding a swap file where the machine has less (grt-2).
 
 Open (each `signoff` miss is a row of `signoff/pending`):
 - The block is not signed off: signoff-2 leaves routing, electrical and slack open, and no sign-off run has judged a layout of the current flow and RTL. Release 1.0 has not been made.
-- Setup. In signoff-2 the worst paths run from the lanes' `stage5_select` registers through their fanout and MAJ ripple chains; the separate mapping of the metric update (synth-3) and the copied select (synth-4) address them. The clock gates that synthesis puts behind the slot gates have enables that wait for the stage-5 compares: with their copies at the register clusters and their clock lead, they are the worst paths before the tree (-158.8 ps in place-4; -170.9 ps in place-5, the RTL of this commit) and after it (-176.6 ps in the 6495f97 run), and setup repair takes about 40 s for each such endpoint. synth-5 gives the metric registers an early enable; the context, search-state and result gates are still open (`runs/place-4.rst`).
+- Setup after routing. No layout of this RTL and flow has been routed and extracted yet. Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage now repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not yet split.
+- Hold and clock before routing (layout-6): the tree stage's hold repair stops at its 10% buffer bound with -18.8 ps at SS and -31.2 ps at FF, and the global route stage's at 1% with -3.9 ps at FF, at input port registers, SRAM data pins and one scan input. Three write data registers of one SRAM wrapper are clocked about 45 ps before the rest, so the estimated spread is 85 ps against 80 ps.
 - Slew (232 pins over 320 ps at SS in signoff-2) and the M4 markers between stacked SRAMs: their fixes (slew margin and repair on global-route parasitics, a 2.16 um SRAM gap) are in the flow and have not been routed. Port buffers are on every port but the clocks and supplies in the placed database.
 - The post-route ECO stage now also sizes cells and inserts buffers, legalizes only those and routes their nets incrementally (eco-3: on route-1 before its detailed route, setup -38.8 ps over 437 endpoints and no slew pin over the limit, against -57.9 ps and 232 after swaps alone). Its detailed route runs the router's first pass over the whole block, with the memory of a full route, and has not been run to the end; no routed figure of it exists.
-- The detailed router needs about 48 GB (route-1); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed. A full `make signoff` takes more than the 6.5 hours aimed at (global placement about 75 minutes, detailed routing about 3.5 hours, sign-off about 1.75 hours); stage times and peak memory of a full run are not recorded yet.
-- Lane 0 is placed in three groups (place-4 gives the cause); a region or guide per lane has not been tried.
+- The detailed router needs about 48 GB (route-1); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed. A full `make signoff` takes more than the 6.5 hours aimed at (global placement about 75 minutes, detailed routing about 3.5 hours, sign-off about 1.75 hours); stage times and peak memory are recorded through global routing (gpl-6 68 minutes, grt-6 52 minutes, `runs/layout-6.rst`), not yet for a full run.
 - Hand-off views: the Liberty models carry no on-chip variation (optimistic by up to 27 ps at SS) and one clock-to-output table for early and late timing; the FF SPEF is the SS extraction, because the rules have one corner.
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
-- Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The bench runs without `--assert`, so the RTL's immediate assertions are not checked by `make test` or CI.
+- Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The bench of `signoff` runs without the RTL's immediate assertions; only `make bench` checks them.
 - The four-state reset check (`make check-xprop`) fails on signoff-2's netlist, which predates the reset change; its rejects target needs a final netlist and is not run in CI.
 - signoff-2's power report gives each SRAM 2.81 mW, the typical view's figure, while the specification's macro figures are 1.5 and 2.5 mW; how the two enter the 62.82 mW was not examined.
 - The planned size of about 48,000 placed cells was corrected to about 140,000 from the first synthesis (specification, Derived sizes).
@@ -68,7 +70,7 @@ The block is one flat level, so flat timing across a hierarchy does not apply, a
 | port insertion | `make check-port-insertion` (`scripts/port_insertion.tcl`) | arrival at every port register at SS and FF, within 40 ps of the mean; writes the report for the top-level owner |
 | size | `make check-size` (`scripts/size_check.tcl`) | SLVT share at most 35%, placed cells against the planned 140,000 (within 10%), starting utilization 54% and the 1.2:1 outline |
 
-Bad inputs: `--inject` options of the simulation scripts, `tests/cases/xprop_request_unreset.txt` (`make check-xprop-rejects`), `tests/cases/clock_*_bad*`, `size_*_bad*` and `handoff_*`. Clock-path slew has no own check, because neither SDC sets `set_max_transition -clock_path`. The scan flush does not check hold on the scan path,, and the reset runs cover only an idle start.
+Bad inputs: `--inject` options of the simulation scripts, `tests/cases/xprop_request_unreset.txt` (`make check-xprop-rejects`), `tests/cases/clock_*_bad*`, `size_*_bad*` and `handoff_*`. Clock-path slew has no own check, because neither SDC sets `set_max_transition -clock_path`. The scan flush does not check hold on the scan path, and the reset runs cover only an idle start.
 
 ## Layout of the repository
 
@@ -97,7 +99,7 @@ Installation step for layout: the detailed router needs about 48 GB, so `make ro
 | command | what it does |
 |---|---|
 | `make test` | model self-test and `signoff run --only lock,design,bench` |
-| `make bench` | the testbench with Verilator and the project's own simulation models |
+| `make bench` | the testbench with Verilator, the RTL's assertions on, and the project's own simulation models |
 | `make mutants` | bench, coverage and mutants in `signoff` |
 | `make place` | synthesis, floorplan, global placement with scan stitching, and placement with electrical repair |
 | `make repair` | setup repair on the placed database, a stage of its own |
