@@ -35,7 +35,7 @@ Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes (`doc/integration.rst`) and the design review table. Every serious finding (O1, O2, L1 to L5, B2) names its test or run there.
 - Bit-exact Python model and twelve vector cases; full-size RTL of every unit with `LANES = 2` and all eight SRAMs; the self-checking testbench passes all ten runs bit-exact in `signoff` (bench), with line and branch coverage of 98.7% and 98.0% and the mutant bars met (29 of 30, 18 of 20 in control logic on the RTL of this commit), checked in CI by `make mutants`. `make bench` builds the same testbench with the RTL's immediate assertions on, and CI runs it.
 - Reset from power-up: with both resets at their minimum length, the four-state run of the RTL and of its synthesized netlist ends with every control output known and the status register read over the ring at 0x0010. The RTL's immediate assertions act only after their unit has seen its reset, so runs can start from any state.
-- Constraints by mode, the flow through placement with scan stitching, the floorplan check and early sign-off in CI. CI runs the function checks and the flow through global placement side by side: it passed on commit `93e3086` in about 13.5 minutes on an otherwise idle machine (flow job 805 s, function job 370 s).
+- Constraints by mode, the flow through placement with scan stitching, the floorplan check and early sign-off in CI. CI runs the function checks and the flow through global placement side by side: it passed on commit `3be9746` in about 20 minutes while the detailed router ran beside it at 14 threads (flow job 1,191 s, function job 584 s; 13.5 minutes on an idle machine at `93e3086`).
 - Layout to GDS by `make gds` from committed files (route-1, eco-2), and two full `signoff` runs in both modes at every corner: signoff-1 (commit `cf4bdee`, SIGNOFF FAIL) and signoff-2 (commit `1a53f08`, SIGNOFF OPEN: every failing item is a row of `signoff/pending`). In signoff-2 25 checks pass, among them crossings, drc, lvs, equiv, rtl, gatesim, power, ir, clocks and sdc.
 - Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at SS and FF each written with one corner loaded, netlists, SPEF, SDC per mode, the insertion report), with their own check, tried on signoff-2's layout (integration notes, Hand-off views).
 - The flow stops a stage whose log has not grown for 20 minutes, every setup repair has an iteration bound and prints each endpoint, every hold repair a buffer bound, and the router stops after 20 passes. Each stage writes its wall time and peak memory to `build/flow/reports/stage_usage.txt`, and the stages and the router run at 14 threads (CI at 8).
