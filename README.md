@@ -27,9 +27,9 @@ The block is not signed off. The last full `signoff` run, signoff-2, gave SIGNOF
 
 ## Status
 
-Figures come from the runs in `runs/runs.rst` that each row names. The layout figures are those of signoff-2, the second full `signoff` run, made by `make signoff SIGNOFF_ARGS=--record` at commit `1a53f08` on the GDS that `make gds` built (`runs/signoff-2.rst`); its own-check figures come from the same run. The synthesis figures of this commit are those of synth-6 (`runs/synth-6.rst`), and the layout of this RTL and flow has been built through global routing (gpl-6 to grt-6, `runs/layout-6.rst`). The picture is the GDS of signoff-2's layout drawn by `make layout-picture` (flow/layout_picture.py): SRAMs labelled, standard-cell density in grey, M8 and M9 straps faint, pins coloured by interface; it is committed as a generated file.
+Figures come from the runs in `runs/runs.rst` that each row names. The layout figures are those of signoff-2, the second full `signoff` run, made by `make signoff SIGNOFF_ARGS=--record` at commit `1a53f08` on the GDS that `make gds` built (`runs/signoff-2.rst`); its own-check figures come from the same run. The synthesis figures of this commit are those of synth-6 (`runs/synth-6.rst`), and the layout of this RTL and flow has been built through detailed routing (gpl-6 to route-6, `runs/layout-6.rst`, `runs/route-6.rst`). The picture is the GDS of signoff-2's layout drawn by `make layout-picture` (flow/layout_picture.py): SRAMs labelled, standard-cell density in grey, M8 and M9 straps faint, pins coloured by interface; it is committed as a generated file.
 
-RTL freeze was declared at commit `def2972` (specification, RTL freeze). Four changes followed, each with its reason in that section: the core waits 48 cycles after a core reset before it reads the ring's request (the four-state reset run), the slot select register is copied per group of loads (synth-4), the slot metric registers get a clock gate with an enable from flip-flops (synth-5), and the stage-5 tests with the end-of-cell decision are mapped on their own while each slot's context gets a gate of its own (synth-6). The layout of this RTL has been built through global routing only (grt-6), so `make signoff` at this commit builds a layout that no sign-off run has judged.
+RTL freeze was declared at commit `def2972` (specification, RTL freeze). Four changes followed, each with its reason in that section: the core waits 48 cycles after a core reset before it reads the ring's request (the four-state reset run), the slot select register is copied per group of loads (synth-4), the slot metric registers get a clock gate with an enable from flip-flops (synth-5), and the stage-5 tests with the end-of-cell decision are mapped on their own while each slot's context gets a gate of its own (synth-6). The layout of this RTL has been built through detailed routing only (route-6), so `make signoff` at this commit builds a layout that no sign-off run has judged.
 
 Closed:
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes (`doc/integration.rst`) and the design review table. Every serious finding (O1, O2, L1 to L5, B2) names its test or run there.
@@ -44,11 +44,11 @@ Closed:
 
 Open (each `signoff` miss is a row of `signoff/pending`):
 - The block is not signed off: signoff-2 leaves routing, electrical and slack open, and no sign-off run has judged a layout of the current flow and RTL. Release 1.0 has not been made.
-- Setup after routing. No layout of this RTL and flow has been routed and extracted yet. Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage now repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not yet split.
+- Route-6, the routed layout of this RTL and flow, reads on the flow's own extraction before any ECO: setup +5.7 ps with no endpoint under 0, hold +23.7 ps at SS and -6.4 ps at FF (four endpoints: three scan inputs and an SRAM address pin), 98 slew lines over 320 ps, and the router ended with no violation, so the M4 markers of route-1 are gone (`runs/route-6.rst`). The ECO, final and sign-off stages have not been run on it. Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage now repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not yet split.
 - Hold and clock before routing (layout-6): the tree stage's hold repair stops at its 10% buffer bound with -18.8 ps at SS and -31.2 ps at FF, and the global route stage's at 1% with -3.9 ps at FF, at input port registers, SRAM data pins and one scan input. Three write data registers of one SRAM wrapper are clocked about 45 ps before the rest, so the estimated spread is 85 ps against 80 ps.
 - Slew (232 pins over 320 ps at SS in signoff-2) and the M4 markers between stacked SRAMs: their fixes (slew margin and repair on global-route parasitics, a 2.16 um SRAM gap) are in the flow and have not been routed. Port buffers are on every port but the clocks and supplies in the placed database.
 - The post-route ECO stage now also sizes cells and inserts buffers, legalizes only those and routes their nets incrementally (eco-3: on route-1 before its detailed route, setup -38.8 ps over 437 endpoints and no slew pin over the limit, against -57.9 ps and 232 after swaps alone). Its detailed route runs the router's first pass over the whole block, with the memory of a full route, and has not been run to the end; no routed figure of it exists.
-- The detailed router needs about 48 GB (route-1); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed. A full `make signoff` takes more than the 6.5 hours aimed at (global placement about 75 minutes, detailed routing about 3.5 hours, sign-off about 1.75 hours); stage times and peak memory are recorded through global routing (gpl-6 68 minutes, grt-6 52 minutes, `runs/layout-6.rst`), not yet for a full run.
+- The detailed router needs about 48 GB (route-1); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed. A full `make signoff` has not been timed; at 14 threads global placement took 68 minutes, global routing 52 and the route stage 111 (route-6, against about 3.5 hours at 8 threads in route-1), and sign-off took about 1.75 hours in signoff-2, so the ECO stage's detailed route still decides whether it fits 6.5 hours; stage times and peak memory are recorded through global routing (gpl-6 68 minutes, grt-6 52 minutes, `runs/layout-6.rst`), not yet for a full run.
 - Hand-off views: the Liberty models carry no on-chip variation (optimistic by up to 27 ps at SS) and one clock-to-output table for early and late timing; the FF SPEF is the SS extraction, because the rules have one corner.
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
 - Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The bench of `signoff` runs without the RTL's immediate assertions; only `make bench` checks them.
