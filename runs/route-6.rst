@@ -45,7 +45,19 @@ pins over the slew limit               232 at SS                       98 lines 
 
 The four hold misses at FF are three scan inputs in the functional mode (``tiles.bank_memories[1].vector_memory.write_data_q[59]/SI`` -6.4 ps, ``lanes[1].lane.slot[2].cell_data[83]/SI`` -0.3 ps, ``levels.raw[3]/SI`` -0.1 ps), whose chain neighbours are clocked earlier, and the address pin 7 of the vector SRAM of bank 0 (-3.3 ps against its 50 ps hold). The worst slew is 371.5 ps against 320 ps, on B pins of logic cells; the nets behind them were not read.
 
+Threshold swaps
+---------------
+
+The first script of the ECO stage (``flow/eco.tcl``, threshold swaps only, 4 threads, in a folder of its own) was then run on a copy of the routed database. Its summary (``reports/eco_summary.txt``)::
+
+    before   setup WNS     5.7 ps TNS       0.0 ps endpoints     0  hold ss   23.7 ps  hold ff   -6.4 ps  slew ss   83  slew ff   52
+    hold     setup WNS     5.7 ps TNS       0.0 ps endpoints     0  hold ss   23.7 ps  hold ff    2.1 ps  slew ss   83  slew ff   52
+    slew     setup WNS     5.7 ps TNS       0.0 ps endpoints     0  hold ss   23.7 ps  hold ff    2.1 ps  slew ss   53  slew ff   51
+    swaps: setup 0, hold 12, slew drivers 3
+
+Twelve swaps to a slower threshold meet hold at FF, and three driver swaps take the pins over the slew limit at SS from 83 to 53. The slew pins left need the sizing and buffering of the stage's second script.
+
 Not run
 -------
 
-The post-route ECO, which would insert hold delay cells and resize the slew drivers, was not run, nor the final stage, the GDS, the command's sign-off or the own checks on this layout. The figures above are the flow's own extraction and timing, not the command's.
+The ECO stage's sizing, buffering and detailed route, the final stage, the GDS, the command's sign-off and the own checks were not run on this layout. The figures above are the flow's own extraction and timing, not the command's.

@@ -44,7 +44,7 @@ Closed:
 
 Open (each `signoff` miss is a row of `signoff/pending`):
 - The block is not signed off: signoff-2 leaves routing, electrical and slack open, and no sign-off run has judged a layout of the current flow and RTL. Release 1.0 has not been made.
-- Route-6, the routed layout of this RTL and flow, reads on the flow's own extraction before any ECO: setup +5.7 ps with no endpoint under 0, hold +23.7 ps at SS and -6.4 ps at FF (four endpoints: three scan inputs and an SRAM address pin), 98 slew lines over 320 ps, and the router ended with no violation, so the M4 markers of route-1 are gone (`runs/route-6.rst`). The ECO, final and sign-off stages have not been run on it. Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage now repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not yet split.
+- Route-6, the routed layout of this RTL and flow, reads on the flow's own extraction before any ECO: setup +5.7 ps with no endpoint under 0, hold +23.7 ps at SS and -6.4 ps at FF (four endpoints: three scan inputs and an SRAM address pin), 83 pins over the 320 ps slew limit at SS; the ECO stage's threshold swaps alone meet hold (+2.1 ps at FF) and leave 53 slew pins; the router ended with no violation, so the M4 markers of route-1 are gone (`runs/route-6.rst`). The ECO, final and sign-off stages have not been run on it. Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage now repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not yet split.
 - Hold and clock before routing (layout-6): the tree stage's hold repair stops at its 10% buffer bound with -18.8 ps at SS and -31.2 ps at FF, and the global route stage's at 1% with -3.9 ps at FF, at input port registers, SRAM data pins and one scan input. Three write data registers of one SRAM wrapper are clocked about 45 ps before the rest, so the estimated spread is 85 ps against 80 ps.
 - Slew (232 pins over 320 ps at SS in signoff-2) and the M4 markers between stacked SRAMs: their fixes (slew margin and repair on global-route parasitics, a 2.16 um SRAM gap) are in the flow and have not been routed. Port buffers are on every port but the clocks and supplies in the placed database.
 - The post-route ECO stage now also sizes cells and inserts buffers, legalizes only those and routes their nets incrementally (eco-3: on route-1 before its detailed route, setup -38.8 ps over 437 endpoints and no slew pin over the limit, against -57.9 ps and 232 after swaps alone). Its detailed route runs the router's first pass over the whole block, with the memory of a full route, and has not been run to the end; no routed figure of it exists.
