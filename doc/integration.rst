@@ -3,52 +3,53 @@ LDM demapper integration notes
 
 ``ldm_demapper`` is one flat ASAP7 hard macro with one instance on the chip, between the MIMO preprocessing block and the per-layer bit deinterleavers. It takes cells on the west edge and priors on the south edge, and sends LLRs on the east edge. Clocks, resets, the register ring and scan enter on the north edge.
 
-The block is not signed off. Unless a figure is marked as a placement estimate, it comes from the layout that the sign-off run signoff-2 judged (flow of commit ``1a53f08``, RTL of ``def2972``). That run left four items open: setup at SS (-57.9 ps over 891 endpoints), slew (232 pins over the 320 ps limit at SS), 18 ports without a buffer, and 4 M4 spacing markers between stacked SRAMs. Hold is met at every corner in both modes (worst +2.1 ps). The layout of the current RTL and flow (eco-6, commit ``befa45b``) carries fixes for all four: after its ECO stage the flow's own extraction reads setup +9.8 ps, hold +5.0 ps at FF and no pin over the slew limit, with a buffer on every port and no router violation. The sign-off run signoff-4 gives SIGNOFF PASS on that layout as rebuilt at commit ``a8c2b57``; its pin positions and clock figures differ from those below, which the notes will take from the release run.
+These notes belong to release 1.0 (LDM demapper release notes). Unless a figure names another run, it comes from the release run: ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``ca1a3d5`` in an empty build folder (layout run 8 and its sign-off run signoff-5), the project's own checks that the make ran on that layout, and ``make handoff HANDOFF_STAGE=`` on its final database. The sign-off run gives SIGNOFF PASS with the release bars: setup and hold are met in both modes at every corner on the extracted layout (setup +9.8 ps at SS, hold +2.2 ps at FF), with no pin over the slew limit, a buffer on every port and no router violation. Two targets of the specification that the ``signoff`` command does not measure are missed on this layout, as the project's own checks show: the ``core_clk`` skew, 84.5 ps at SS against 80 ps (see Clock entry and insertion), and the starting utilization, 54.6% against 54%, which does not concern the integrator.
 
 Outline and pins
 ----------------
 
 The die is 237.708 x 198.450 um (47,173 um2) with its origin at the south-west corner, and the core is inset by 1.08 um on every side. The outline was fixed at RTL freeze from the synthesis of run synth-2 (LDM demapper specification, Derived sizes and margins). Signals are routed on M2 to M7, and M8 and M9 carry only the supply mesh. Top-level signals that cross the block can use M8 and M9 only in the gaps between the straps.
 
-All ports are registered in a 10 um strip along their edge. Pins on the west and east edges are on M4, and pins on the north and south edges are on M5. The positions below are those of the layout of signoff-2. The pin placer sets them within each edge, and the LEF of the delivered layout is the reference.
+All ports are registered in a 10 um strip along their edge. Pins on the west and east edges are on M4, and pins on the north and south edges are on M5. The positions below are those of the LEF abstract of the release run, measured at the centre of each pin. The pin placer sets them within each edge, so they may change with the layout, and the LEF of the delivered layout is the reference.
 
 ====================================== ===== ===== ==== ==============================================================
 interface                              edge  layer pins position along the edge (um from the south-west corner)
 ====================================== ===== ===== ==== ==============================================================
-cell input (``s_cell_*``)              west  M4    115  ``tdata`` 95.5 to 151.1, ``tvalid``, ``tlast``, ``tready`` 72.5 to 74.9
-core prior (``s_prior_core_*``)        south M5    66   10.0 to 56.6
-enhanced prior (``s_prior_enh_*``)     south M5    90   ``tdata`` 151.5 to 227.6, ``tvalid`` 11.4, ``tready`` 13.1
-core LLR (``m_llr_core_*``)            east  M4    82   ``tdata`` and ``tready`` 10.1 to 28.6, ``tvalid`` 71.3
-enhanced LLR (``m_llr_enh_*``)         east  M4    114  ``tdata`` and ``tready`` 10.0 to 28.5, ``tvalid`` 98.3
+cell input (``s_cell_*``)              west  M4    115  ``tdata`` 65.8 to 108.8, ``tready`` 84.3, ``tvalid`` 85.2, ``tlast`` 87.5
+core prior (``s_prior_core_*``)        south M5    66   ``tdata`` 10.0 to 17.6, ``tvalid`` 56.3, ``tready`` 59.9
+enhanced prior (``s_prior_enh_*``)     south M5    90   ``tdata`` 10.4 to 227.6, ``tvalid`` 65.4, ``tready`` 65.9
+core LLR (``m_llr_core_*``)            east  M4    82   ``tdata`` 10.2 to 28.6, ``tready`` 27.7, ``tvalid`` 104.1
+enhanced LLR (``m_llr_enh_*``)         east  M4    114  ``tdata`` 10.0 to 28.5, ``tready`` 21.9, ``tvalid`` 132.0
 ``core_clk``                           north M5    1    118.86, the middle of the edge
-``core_rst_n``                         north M5    1    10.1
-register ring (``ring_*``)             north M5    36   96.0 to 130.5, ``ring_clk`` 145.4
-scan (``scan_*``)                      north M5    33   spread from 10.0 to 227.6
+``core_rst_n``                         north M5    1    51.0
+register ring (``ring_*``)             north M5    36   104.4 to 136.8, ``ring_clk`` 150.4
+scan (``scan_*``)                      north M5    33   ``scan_in`` 10.0 to 214.1, ``scan_out`` 28.6 to 227.6, ``scan_en`` 227.5
 supply (``VDD``, ``VSS``)              die   M9    22   the M9 straps, see Power grid
 ====================================== ===== ===== ==== ==============================================================
 
-In the layout of signoff-2, 18 ports meet logic with no buffer between (``m_llr_*_tready``, ``ring_in_data``, ``ring_rst_n``, ``scan_out`` and others), and the drivers and loads of the top see cell pins there. The flow from ``6495f97`` on buffers all data ports. Two kinds of input pass one gate before their registers, as the LDM demapper interface explains under Ports.
+Every data, control, scan and reset port meets a buffer first, so the drivers and loads of the top see the same cells at every pin (the port buffer item of the sign-off run's electrical check passes). Two kinds of input pass one gate after that buffer before their registers, as the LDM demapper interface explains under Ports.
 
 Clock entry and insertion
 -------------------------
 
 ``core_clk`` enters on M5 at the middle of the north edge, where a BUFx16f beside the pin drives the tree. ``ring_clk`` enters 26.5 um east of it and has a separate small tree in the north strip. Insertion counts from the pin. Port budgets count from the mean clock arrival at the registers of the block, and the port registers of the neighbours must be balanced to that mean at each corner. The insertion report lists each port register at SS and FF.
 
-======================================================== ===================== ===================== ==========
-figure                                                   SS                    FF                    run
-======================================================== ===================== ===================== ==========
-``core_clk`` insertion, latest sink (limit 350 ps at SS)  308.0 ps              208.2 ps              signoff-2
-``core_clk`` skew, all sinks (limit 80 ps at SS)          62.6 ps               46.6 ps               signoff-2
-``core_clk`` mean arrival at the registers                263.3 ps              175.2 ps              signoff-2
-``core_clk`` port registers, earliest to latest           238.4 to 283.4 ps     158.6 to 193.4 ps     signoff-2
-``ring_clk`` mean arrival at the registers                94.4 ps               59.8 ps               signoff-2
-``ring_clk`` port registers, earliest to latest           91.8 to 99.6 ps       57.4 to 64.8 ps       signoff-2
-worst port register from the mean (limit 40 ps)           -24.9 ps              +18.3 ps              signoff-2
-``core_clk`` insertion, placement estimate                316.3 ps              216.3 ps              cts-5
-``core_clk`` skew, placement estimate                     58.8 ps               45.9 ps               cts-5
-======================================================== ===================== ===================== ==========
+======================================================== ===================== ===================== ================
+figure                                                   SS                    FF                    source
+======================================================== ===================== ===================== ================
+``core_clk`` insertion, latest sink (limit 350 ps at SS)  315.4 ps              217.5 ps              clock tree check
+``core_clk`` skew, all sinks (limit 80 ps at SS)          84.5 ps (not met)     64.5 ps               clock tree check
+``core_clk`` skew without three early sinks               72.1 ps               56.4 ps               clock tree check
+``core_clk`` mean arrival at the registers                265.6 ps              176.6 ps              port insertion
+``ring_clk`` mean arrival at the registers                109.5 ps              70.9 ps               port insertion
+worst port register from the mean (limit 40 ps)           26.8 ps                                     port insertion
+``core_clk`` port registers, mean and window              264.2 ps, 49.9 ps     181.4 ps, 40.8 ps     insertion report
+``ring_clk`` port registers, mean and window              96.1 ps, 5.8 ps       65.0 ps, 5.0 ps       insertion report
+======================================================== ===================== ===================== ================
 
-The signoff-2 figures were measured by the project's clock tree and port insertion checks on the routed layout, with the extraction of the flow read for each corner. Insertion is the latest late arrival at a clock pin, while mean and port-register arrivals are taken midway between the early and late arrival. On placement estimates (cts-5) the worst port register was 26.6 ps from the mean.
+The clock tree and port insertion checks (``make check-clock-tree``, ``make check-port-insertion``) ran on the routed layout of the release run with its extraction read for each corner, and count from the block's clock pin with the SDC's driver in front of it. The clock tree check takes the late arrival at every register and SRAM clock pin, and the port insertion check takes arrivals midway between the early and late arrival. The insertion report of the hand-off views (Insertion report below) counts from an ideal edge at the clock pin, as the Liberty models do, and takes the mean over the port registers alone, so its figures are a few picoseconds lower.
+
+The skew misses the specification's 80 ps at SS. Three write data registers of the bank 1 enhanced-layer SRAM (``tiles.bank_memories[1].enh_memory.write_data_q[6]``, ``[18]`` and ``[33]``) are clocked at 230.8 ps, 12.5 ps before any other sink, because the copy of their SRAM's request gate that drives them has a light load and its clock input lies early on the tree. None of them is a port register, so the port budgets and the port register window are not affected. The latest sinks are the core LLR output registers on the east edge.
 
 Resets
 ------
@@ -66,7 +67,7 @@ No order is required. The resets may be applied alone or overlap in any way, and
 
 A core reset alone loses the cells, priors and LLRs in flight. The core then reloads the ring's committed configuration through the normal handshake, with no action from software, and dispatches nothing until the reload is done. The prior inputs discard beats until one carries the index of the first cell accepted after the reset, and the decoders need not stop sending. A ring reset alone returns the ring registers to their reset values and leaves the core running on its copy.
 
-After a core reset the core side of the handshake ignores the ring's request for 48 ``core_clk`` cycles, so that a power-up with both resets at their minimum length ends with the configuration known (LDM demapper specification, RTL freeze). In the layout of signoff-2, which predates that change, the handshake stays unknown in four-state simulation of that case, and a chip-level simulation of it would show the same. The four-state reset check (``make check-xprop``) passes on the synthesized netlist of the changed RTL and fails on the netlist of signoff-2.
+After a core reset the core side of the handshake ignores the ring's request for 48 ``core_clk`` cycles, so that a power-up with both resets at their minimum length ends with the configuration known (LDM demapper specification, RTL freeze). The four-state reset check (``make check-xprop``) passes on the final netlist of the release run: with every flip-flop unknown at the start and both resets at their minimum length, every control output is known after reset and the status register reads 0x0010 over the ring.
 
 Configuration ring
 ------------------
@@ -82,15 +83,17 @@ Scan
 
 The block has full scan with 16 chains. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by location after global placement. Their order changes with each layout and is given by the delivered netlist.
 
-======== ============ ============ ====================================
-chains   clock        flip-flops   output
-======== ============ ============ ====================================
-0 to 14  ``core_clk`` 1,467        inverted, except chains 4, 9 and 14
-4, 9, 14 ``core_clk`` 1,468        not inverted
-15       ``ring_clk`` 827          inverted
-======== ============ ============ ====================================
+========================== ============ ================== ============
+chains                     clock        flip-flops         output
+========================== ============ ================== ============
+0, 1, 3, 5, 7, 9, 11, 13   ``core_clk`` 1,484 each         not inverted
+2, 4, 6, 8, 10, 12, 14     ``core_clk`` 1,485 each         inverted
+15                         ``ring_clk`` 827                inverted
+========================== ============ ================== ============
 
-Shift mode is ``scan_en`` high with both clocks at 100 MHz or less, timed by the SDC of the shift mode with 5 ns outside the block on the scan and data ports. ``scan_en`` drives the test pin of the clock gates, which opens all of them in shift. The scan multiplexer bypasses the reset logic, and shifting needs no reset. In functional operation ``scan_en`` must be low, and the scan ports have 0.5 ns outside the block. In the layout of signoff-2 all chains were shifted through in gate-level simulation (2,976 cycles at 10 ns, the project's scan flush check), and shift mode meets setup and hold at all corners in the sign-off run. The sign-off equivalence check compares the design with ``scan_en`` low only.
+The lengths and inversions are those of the release run's final netlist, as the scan flush check traced them.
+
+Shift mode is ``scan_en`` high with both clocks at 100 MHz or less, timed by the SDC of the shift mode with 5 ns outside the block on the scan and data ports. ``scan_en`` drives the test pin of the clock gates, which opens all of them in shift. The scan multiplexer bypasses the reset logic, and shifting needs no reset. In functional operation ``scan_en`` must be low, and the scan ports have 0.5 ns outside the block. In the release run all chains were shifted through in gate-level simulation of the final netlist (3,010 cycles at 10 ns, the project's scan flush check), and shift mode meets setup (+73.4 ps at SS) and hold at all corners in the sign-off run. The sign-off equivalence check compares the design with ``scan_en`` low only.
 
 Power grid
 ----------
@@ -104,21 +107,21 @@ M9    vertical, full die height    x = 8.48 + 21.6 k   x = 6.48 + 21.6 k   11 (k
 M8    horizontal, full die width   y = 8.48 + 21.6 k   y = 6.48 + 21.6 k   9 (k = 0 to 8)
 ===== ============================ =================== =================== ============
 
-The M9 straps are the supply pins of the block, and the top must connect its grid to each of them. Static IR drop in signoff-2 is 1.17% on VDD (8.17 mV of 0.70 V) and 1.06% on VSS (7.40 mV), against the limit of 3% on each rail for the block alone. Both worst points lie at the clock buffer beside the core prior A SRAM, near (30.6, 52.7) um. The analysis holds each M9 strap at the ideal supply along its whole length and draws the power of the workload given below. The drop of the top up to the straps adds to these figures.
+The M9 straps are the supply pins of the block, and the top must connect its grid to each of them. Static IR drop in the sign-off run signoff-5 is 1.25% on VDD (8.75 mV of 0.70 V), at a clock leaf buffer at (30.2, 55.4) um, and 1.14% on VSS (8.01 mV), at a clock leaf buffer at (229.1, 52.4) um, against the limit of 3% on each rail for the block alone. The analysis holds each M9 strap at the ideal supply along its whole length and draws the power of the workload given below. The drop of the top up to the straps adds to these figures.
 
 Power
 -----
 
-Power was computed by the sign-off run signoff-2 at TT in functional mode, with the activity of the sustained workload run of the testbench (one cell every 49.86 cycles over 91.8 us, 5,764 nJ). Glitch power is left out, because the activity comes from a simulation without cell delays.
+Power was computed by the sign-off run signoff-5 at TT in functional mode, with the activity of the sustained workload run of the testbench (one cell every 49.86 cycles over 91.8 us, 5,862 nJ). Glitch power is left out, because the activity comes from a simulation without cell delays.
 
 =================================== ============
 part                                power (mW)
 =================================== ============
-standard cells, clock network       8.38
-standard cells, sequential          8.24
-standard cells, combinational       9.72
+standard cells, clock network       8.83
+standard cells, sequential          8.64
+standard cells, combinational       9.94
 SRAM macros (estimate)              36.48
-total (estimate)                    62.82
+total (estimate)                    63.88
 =================================== ============
 
 The SRAM figure is the sum of two placeholders. The typical SRAM view of the kit gives 22.48 mW (2.81 mW for each macro, whatever its size), and the sign-off run adds the 14.0 mW of the specification (1.5 mW for each 256x64 macro and 2.5 mW for each 256x128 macro). Each macro is therefore counted twice, and the total is an upper estimate.
@@ -152,9 +155,9 @@ The study did not cover non-zero priors, other scales, budgets or modulations, a
 Hand-off views
 --------------
 
-``make handoff`` writes the views for the top level into ``build/handoff`` from the final database of the flow (``final.odb``), its GDS and its extracted parasitics, and then runs ``make check-handoff`` on them. It first brings ``make gds`` up to date. Given ``HANDOFF_STAGE=`` (empty), it runs no flow stage and takes the database that ``FLOW_OUT`` already holds, which serves for a database copied from another build. The views are written in four OpenROAD sessions of four threads, two at a time, each holding up to 4.6 GB, and the whole target took 10 min 39 s on the layout of signoff-2.
+``make handoff`` writes the views for the top level into ``build/handoff`` from the final database of the flow (``final.odb``), its GDS and its extracted parasitics, and then runs ``make check-handoff`` on them. It first brings ``make gds`` up to date. Given ``HANDOFF_STAGE=`` (empty), it runs no flow stage and takes the database that ``FLOW_OUT`` already holds, which serves for a database copied from another build. The views are written in four OpenROAD sessions of four threads, two at a time, each holding up to 4.6 GB, and the whole target took 7 min 8 s (beside the sign-off command) on the layout of the release run.
 
-The figures in this section come from ``make handoff`` with ``HANDOFF_STAGE=`` on the routed database of the signoff-2 run (commit ``1a53f08``), which is not signed off.
+The figures in this section come from ``make handoff HANDOFF_STAGE=`` on the final database of the release run, after its ``make signoff``.
 
 ===================================================== =========================================================================
 file                                                  content
@@ -179,9 +182,9 @@ Setup, hold and clock-to-output are counted from the model's clock pin with an i
 ==================================================== ======= =======
 model against the block's own timing                 SS (ps) FF (ps)
 ==================================================== ======= =======
-setup, hold and late clock-to-output, block with OCV 27.3    17.7
-early clock-to-output, block without OCV             27.6    14.9
-early clock-to-output, block with OCV                51.0    30.0
+setup, hold and late clock-to-output, block with OCV 28.5    17.2
+early clock-to-output, block without OCV             25.5    13.9
+early clock-to-output, block with OCV                49.0    28.1
 ==================================================== ======= =======
 
 Each figure is the largest amount by which a model is optimistic for the top. The early clock-to-output margins bear on hold at the registers that take the block's outputs.
@@ -201,10 +204,10 @@ The report gives the ``core_clk`` or ``ring_clk`` arrival at every port register
 ======== ====== ========= ========= ===========
 clock    corner registers mean (ps) window (ps)
 ======== ====== ========= ========= ===========
-core_clk SS     500       257.2     45.0
-core_clk FF     500       175.5     34.8
-ring_clk SS     37        78.1      7.8
-ring_clk FF     37        52.5      7.4
+core_clk SS     500       264.2     49.9
+core_clk FF     500       181.4     40.8
+ring_clk SS     37        96.1      5.8
+ring_clk FF     37        65.0      5.0
 ======== ====== ========= ========= ===========
 
 The report's own port registers give the mean, so it differs from the mean over all registers that the port insertion check (``make check-port-insertion``) takes, and that check also counts the SDC's driver at the clock pins.
@@ -214,7 +217,7 @@ Checks
 
 ``make check-handoff`` (``scripts/check_handoff.py``) fails when a view is missing or empty, when the GDS or a SPEF differs from the flow's, when OpenROAD cannot read the technology LEF, the abstract and a model together, or when the pins of the abstract or of a model differ from the netlist's ports in name or direction. It also fails on a pin off its edge, a signal pin above M7, supplies on other layers than M8 and M9, or obstructions other than the outline on M1 to M7. A model must come from its own corner's libraries alone and carry their voltage and temperature. Its setup and hold at each input must agree with the block's own figures within 0.5 ps, and its clock-to-output at each output within 5 ps. An SDC view must keep every comment and exception of its source and must not need ``at_mean_arrival``, and the insertion report must give a mean and a window for each clock and corner.
 
-The block's own figures come from the session that wrote the model, on the same parasitics, with the uncertainty and the derates taken off. Setup is the period less the input's arrival and its setup slack, hold is the input's arrival less its hold slack, and clock-to-output is the output's arrival with the SDC's 5 fF load. Setup and hold then differ by rounding alone. An output table extends the block's arrival along the load axis with the driver's own Liberty table at a lumped load, while the block drives the extracted net of the port, and on the longest port nets the two part by up to 3.7 ps at FF. The reset inputs are not compared, because ``set_max_delay`` bounds them and no check arc of a model can carry that bound.
+The block's own figures come from the session that wrote the model, on the same parasitics, with the uncertainty and the derates taken off. Setup is the period less the input's arrival and its setup slack, hold is the input's arrival less its hold slack, and clock-to-output is the output's arrival with the SDC's 5 fF load. Setup and hold then differ by rounding alone. An output table extends the block's arrival along the load axis with the driver's own Liberty table at a lumped load, while the block drives the extracted net of the port, and in the release run the two parted by up to 0.80 ps at SS and 0.76 ps at FF (3.7 ps at FF on the layout of signoff-2). The reset inputs are not compared, because ``set_max_delay`` bounds them and no check arc of a model can carry that bound.
 
 ``make check-handoff-rejects`` runs the check on bad views made from the good ones and passes only when each is rejected for its own fault.
 

@@ -2,57 +2,57 @@
 
 `ldm_demapper` is the joint MIMO layered-division-multiplexing demapper of a terrestrial TV demodulator, built as an ASAP7 hard macro at 995.328 MHz. For each cell of two cross-polarized streams it runs a prior-weighted sorted-enumeration sphere search over a four-level real tree (core QPSK or 16QAM superposed on enhanced 16QAM or 64QAM) in two six-slot search lanes, and sends extrinsic 8-bit LLRs for both layers. Cells and priors are held in ping-pong tiles of eight SRAM macros. Configuration comes over a 100 MHz register ring.
 
-`signoff` gives SIGNOFF PASS on the layout of commit `a8c2b57` (signoff-4, `make signoff SIGNOFF_ARGS=--record` from an empty build folder): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%. Release 1.0 has not been made: its release run (`signoff run --release`), release notes and the integration notes from that run are still to come.
+Release 1.0 is the commit tagged `release-1.0`, whose release notes are `doc/release.rst`. Its layout was built by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` (the same build inputs) in an empty build folder, and `signoff` gave SIGNOFF PASS with the release bars on it (layout run 8 and signoff-5, `runs/layout-8.rst`): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met and `make signoff` ends with an error: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%.
 
-![routed layout of layout run 7 (commit a8c2b57)](doc/layout.png)
+![routed layout of the release, layout run 8 (commit ca1a3d5)](doc/layout.png)
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured in the release run (commit `ca1a3d5`) | run |
 |---|---|---|---|
-| core clock | 995.328 MHz (1.004694 ns) at SS, OCV 5% | met: setup +9.8 ps at SS in the func mode, +73.4 ps in shift, on the extracted layout | signoff-4 |
-| hold | met at SS and FF | met in both modes at every corner, worst +2.2 ps at FF (+23.8 ps at SS) | signoff-4 |
-| sustained throughput | at most 50 cycles per cell | 49.86 | bench `test=workload` |
-| placed standard cells | about 48,000 planned, corrected to about 155,000 | 154,603 after the ECO with the RTL of this commit (154,540 at global route); 148,416 routed in signoff-2's layout | eco-7, grt-7, route-1 |
-| synthesized cells | at most 1.5 x 96,000 logic cells | 140,526 (23,094 flip-flops) with the RTL of this commit; 136,702 in the layout of signoff-2 | synth-6, synth-2 |
-| SLVT share | at most 35% of cells | 12.2% (18,855 of 154,603 cells) after the ECO | eco-7 |
-| starting utilization | 54% | not met: 54.6% with the RTL of this commit (own size check, 0.5 points allowed); 53.9% in the layout of signoff-2 | synth-6, layout-7, synth-2 |
-| outline | 1.2:1 rectangle, die area at most 47,180 um2 | core 235.5 x 196.3 um, die 237.7 x 198.5 um (47,173 um2) | synth-2 |
-| scan | full scan, 15 + 1 chains | 15 chains on core_clk and 1 on ring_clk, stitched by location; flushed on the final netlist | layout-7 (own check) |
-| clock insertion and skew | at most 350 ps and 80 ps at SS | insertion met, skew not met: 315.4 ps and 84.5 ps at SS, 217.5 ps and 64.5 ps at FF, on the routed layout with its extraction (signoff-2's layout: 308.0 ps and 62.6 ps at SS) | layout-7 (own check), signoff-2 |
-| port registers | within 40 ps of the mean arrival at SS and FF | worst 26.8 ps from the mean, routed layout with its extraction | layout-7 (own check) |
-| static IR drop | at most 3% per rail | 1.25% (8.75 mV) on the worse rail (static, with ideal supplies at the M9 pins) | signoff-4 |
-| power | from the sustained workload | 63.88 mW at TT (SRAMs 36.48 mW from their typical views) | signoff-4 |
-| routing layers | signals on M2 to M7, M8 and M9 power | routed on M2 to M7, 1.11 m of signal wire and 1.84 million vias; the routing check finds no marker, and drc and lvs pass | signoff-4 |
+| core clock | 995.328 MHz (1.004694 ns) at SS, OCV 5% | met: setup +9.8 ps at SS in the func mode, +73.4 ps in shift, on the extracted layout | signoff-5 |
+| hold | met at SS and FF | met in both modes at every corner, worst +2.2 ps at FF (+23.8 ps at SS) | signoff-5 |
+| sustained throughput | at most 50 cycles per cell | 49.86 | signoff-5, bench `test=workload` |
+| placed standard cells | about 48,000 planned, corrected to about 155,000 | 154,603 after the ECO (154,540 at global route) | eco-8, grt-8 |
+| synthesized cells | at most 1.5 x 96,000 logic cells | 140,526 (23,094 flip-flops) | synth-8 |
+| SLVT share | at most 35% of cells | 12.2% (18,855 of 154,603 cells) after the ECO | eco-8 |
+| starting utilization | 54% | not met: 54.6% (own size check, 0.5 points allowed) | synth-8, layout-8 (own check) |
+| outline | 1.2:1 rectangle, die area at most 47,180 um2 | core 235.5 x 196.3 um, die 237.7 x 198.5 um (47,173 um2) | synth-2, signoff-5 |
+| scan | full scan, 15 + 1 chains | 15 chains on core_clk and 1 on ring_clk, stitched by location; flushed on the final netlist | layout-8 (own check) |
+| clock insertion and skew | at most 350 ps and 80 ps at SS | insertion met, skew not met: 315.4 ps and 84.5 ps at SS, 217.5 ps and 64.5 ps at FF, on the routed layout with its extraction | layout-8 (own check) |
+| port registers | within 40 ps of the mean arrival at SS and FF | worst 26.8 ps from the mean, routed layout with its extraction | layout-8 (own check) |
+| static IR drop | at most 3% per rail | 1.25% (8.75 mV) on the worse rail (static, with ideal supplies at the M9 pins) | signoff-5 |
+| power | from the sustained workload | 63.88 mW at TT (SRAMs 36.48 mW from their typical views) | signoff-5 |
+| routing layers | signals on M2 to M7, M8 and M9 power | routed on M2 to M7, 1.11 m of signal wire and 1.84 million vias; the routing check finds no marker, and drc and lvs pass | signoff-5 |
 
 ## Status
 
-Figures come from the runs in `runs/runs.rst` that each row names. The layout figures are those of signoff-4, made by `make signoff SIGNOFF_ARGS=--record` at commit `a8c2b57` on the layout of layout run 7 (`runs/signoff-4.rst`, `runs/layout-7.rst`); the own-check figures come from the same layout, and rows that name signoff-2 give that earlier layout. The synthesis figures of this commit are those of synth-6 (`runs/synth-6.rst`), and the layout of this RTL and flow has been built through the ECO stage (gpl-6 to route-6, `runs/layout-6.rst`, `runs/route-6.rst`; eco-6, `runs/eco-6.rst`), whose build folder was lost with the machine while its sign-off ran. The picture is the GDS of layout run 7 (commit `a8c2b57`, the layout of eco-6 rebuilt) drawn by `make layout-picture` (flow/layout_picture.py): SRAMs labelled, standard-cell density in grey, M8 and M9 straps faint, pins coloured by interface; it is committed as a generated file.
+Figures come from the runs in `runs/runs.rst` that each row names. The layout, sign-off and own-check figures are those of the release run: layout run 8 and signoff-5, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` in an empty build folder, with `make handoff HANDOFF_STAGE=` on its final database (`runs/layout-8.rst`). The release commit changes no build input of `ca1a3d5`. The release run's final DEF equals layout run 7's below its header, and its GDS differs from layout run 7's only in the dates of its records, so the picture, drawn by `make layout-picture` (flow/layout_picture.py) from layout run 7's GDS, shows the release layout: SRAMs labelled, standard-cell density in grey, M8 and M9 straps faint, pins coloured by interface; it is committed as a generated file.
 
-RTL freeze was declared at commit `def2972` (specification, RTL freeze). Four changes followed, each with its reason in that section: the core waits 48 cycles after a core reset before it reads the ring's request (the four-state reset run), the slot select register is copied per group of loads (synth-4), the slot metric registers get a clock gate with an enable from flip-flops (synth-5), and the stage-5 tests with the end-of-cell decision are mapped on their own while each slot's context gets a gate of its own (synth-6). The layout of this RTL has been built through the ECO stage (eco-6), and no sign-off run has given a verdict on it.
+RTL freeze was declared at commit `def2972` (specification, RTL freeze). Four changes followed, each with its reason in that section: the core waits 48 cycles after a core reset before it reads the ring's request (the four-state reset run), the slot select register is copied per group of loads (synth-4), the slot metric registers get a clock gate with an enable from flip-flops (synth-5), and the stage-5 tests with the end-of-cell decision are mapped on their own while each slot's context gets a gate of its own (synth-6). The release run is built from this RTL.
 
 Closed:
+- Release 1.0 (`doc/release.rst`): `make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS with the release bars, 28 checks passed and nothing open in `signoff/pending` (signoff-5; its lock check gave N/A in the clone's folder, and `signoff run --only lock` passed at the same commit in the working folder); `make handoff` built every hand-off view from its final database, its own check passed, and `make check-handoff-rejects` rejected its five bad views. The integration notes (`doc/integration.rst`) give the release run's figures.
+- Run time: that `make signoff` ran uninterrupted from an empty build folder in 5 h 14 min against the 6.5 hours allowed: flow stages 4 h 11 min at 14 threads (synthesis 4, global placement 47, placement 6, repair 7, tree 14, global route 45, route 71, ECO 50, final 5 and GDS 2 minutes), sign-off 54 min and the own checks 10 min (`runs/layout-8.rst`). Low-priority probes shared the machine for its first two hours. Global placement without its timing-driven reweight takes 5 minutes instead of about 50, but leaves setup 180 ps short after repair (place-7a, `runs/place-7a.rst`), so it stays.
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes (`doc/integration.rst`) and the design review table. Every serious finding (O1, O2, L1 to L5, B2) names its test or run there.
 - Bit-exact Python model and twelve vector cases; full-size RTL of every unit with `LANES = 2` and all eight SRAMs; the self-checking testbench passes all ten runs bit-exact in `signoff` (bench), with line and branch coverage of 98.7% and 98.0% and the mutant bars met (29 of 30, 18 of 20 in control logic on the RTL of this commit), checked in CI by `make mutants`. `make bench` builds the same testbench with the RTL's immediate assertions on, and CI runs it.
 - Reset from power-up: with both resets at their minimum length, the four-state run of the RTL and of its synthesized netlist ends with every control output known and the status register read over the ring at 0x0010. The RTL's immediate assertions act only after their unit has seen its reset, so runs can start from any state.
 - Constraints by mode, the flow through placement with scan stitching, the floorplan check and early sign-off in CI. CI runs the function checks and the flow through global placement side by side: it passed on commit `3be9746` in about 20 minutes while the detailed router ran beside it at 14 threads (flow job 1,191 s, function job 584 s; 13.5 minutes on an idle machine at `93e3086`).
-- Layout to GDS by `make gds` from committed files (route-1, eco-2), and full `signoff` runs in both modes at every corner: signoff-1 (commit `cf4bdee`, SIGNOFF FAIL), signoff-2 (commit `1a53f08`, SIGNOFF OPEN) and signoff-4 (commit `a8c2b57`, SIGNOFF PASS, 28 checks passed, nothing pending).
-- Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at SS and FF each written with one corner loaded, netlists, SPEF, SDC per mode, the insertion report), with their own check, tried on signoff-2's layout (integration notes, Hand-off views) and built again on layout run 7's, where the check passed and rejected its five bad views (`runs/layout-7.rst`).
+- Layout to GDS by `make gds` from committed files (route-1, eco-2), and full `signoff` runs in both modes at every corner: signoff-1 (commit `cf4bdee`, SIGNOFF FAIL), signoff-2 (commit `1a53f08`, SIGNOFF OPEN), signoff-4 (commit `a8c2b57`, SIGNOFF PASS, 28 checks passed, nothing pending) and the release run signoff-5 (commit `ca1a3d5`, SIGNOFF PASS with `--release`).
+- Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at SS and FF each written with one corner loaded, netlists, SPEF, SDC per mode, the insertion report), with their own check, tried on signoff-2's layout and built again on layout run 7's and on the release run's, where the check passed and rejected its five bad views (`runs/layout-7.rst`, `runs/layout-8.rst`; integration notes, Hand-off views).
 - The flow stops a stage whose log has not grown for 20 minutes, every setup repair has an iteration bound and prints each endpoint, every hold repair a buffer bound, and the router stops after 20 passes. Each stage writes its wall time and peak memory to `build/flow/reports/stage_usage.txt`, and the stages and the router run at 14 threads (CI at 8).
 - Clock gate enables (synth-6): the stage-5 tests are mapped for delay and each slot's context has its own gate. The placed design reads -67.8 ps before repair (place-5: -170.9 ps), setup is met after repair (+35.5 ps), after the tree (+14.7 ps, placement estimates) and at global route after its repair to a 70 ps margin (+15.6 ps), with no overflow (`runs/layout-6.rst`).
 - Lane regions: the split lane is the slots' prior fields placed beside the prior SRAMs, which follow the data; with the context gate fixed it costs no timing, and no region is set (`runs/layout-6.rst`). The route stage makes sure of 56 GB of memory and swap before it starts, adding a swap file where the machine has less (grt-2).
 - Post-route ECO as a scripted stage: threshold swaps on the extraction, then sizing, slew and hold buffers on the routed database, legalization of only those cells, an incremental global route and a detailed route of the touched nets. On route-6 it took 70.5 minutes (the router 39.5 of them) and left setup +9.8 ps, FF hold +5.0 ps and no slew pin over the limit, with no router violation (eco-6).
 
-Open (`signoff/pending` is empty; signoff-4 gave SIGNOFF PASS):
-- Release 1.0 has not been made: `signoff run --release`, the release notes and the integration notes from the release run are still to do. The hand-off views of the signed-off layout were built and checked (layout run 7); the integration notes still give signoff-2's figures.
-- Run time: `make signoff` from an empty build folder ran its flow stages in 4 h 8 min at 14 threads (synthesis 5, global placement 59, placement 6, repair 6, tree 12, global route 40, route 66, ECO 47, final 4 and GDS 2 minutes; layout run 7, `runs/layout-7.rst`) and sign-off in 47 minutes (signoff-4), about 5 hours with the own checks against the 6.5 allowed; but that run was not uninterrupted (the GDS stage ran twice, and synthesis came from an earlier make on the same inputs), so one timed run from start to end is still to be made. The route and ECO stages took 111 and 71 minutes in route-6 and eco-6, which shared the machine with other runs. Global placement without its timing-driven reweight takes 5 minutes instead of 59, but leaves setup 180 ps short after repair (place-7a, `runs/place-7a.rst`), so it stays. The ECO stage skips its detailed route when no repair touched a net; this layout needs 63 buffers after routing, so its route runs.
-- The detailed router needs about 48 GB (route-1, route-6, and the ECO's route in eco-6 with only 120 nets to route); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed. Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not split.
-- Hold and clock before routing (layout-6, layout-7): the tree stage's hold repair stops at its 10% buffer bound with -18.8 ps at SS and -31.2 ps at FF, and the global route stage's at 1% with -3.9 ps at FF; the ECO stage meets hold after routing. In the global route stage about 800 of the 1,602 hold buffers and 10 minutes go to one scan input (`tiles.bank_memories[1].vector_memory.write_data_q[59]/SI`, -4.6 ps) that the repair cannot improve, after every other endpoint is met; a buffer at that pin, as the ECO stage places one, has not been tried there. After routing, all 83 pins over the slew limit at SS lie on four buffer nets of 18 to 91 loads (layout-7). Three write data registers of one SRAM wrapper are clocked about 45 ps before the rest, so the estimated spread is 85 ps against 80 ps; the own check judges the routed layout, and has not been run on the current one.
-- Hand-off views: the Liberty models carry no on-chip variation (optimistic by up to 27 ps at SS) and one clock-to-output table for early and late timing; the FF SPEF is the SS extraction, because the rules have one corner.
+Open (`signoff/pending` is empty; signoff-5 gave SIGNOFF PASS with the release bars):
+- The detailed router needs about 48 GB, against the 40 GB aimed at (route-1, route-6, route-8 47.8 GB, and the ECO's route with only 120 nets to route 47.7 GB); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed (9 GB in the release run, of which at most 3.9 GB was in use). Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not split.
+- Hold and clock before routing (layout-6, layout-7): the tree stage's hold repair stops at its 10% buffer bound with -18.8 ps at SS and -31.2 ps at FF, and the global route stage's at 1% with -3.9 ps at FF; the ECO stage meets hold after routing. In the global route stage about 800 of the 1,602 hold buffers and 10 minutes go to one scan input (`tiles.bank_memories[1].vector_memory.write_data_q[59]/SI`, -4.6 ps) that the repair cannot improve, after every other endpoint is met; a buffer at that pin, as the ECO stage places one, has not been tried there. After routing, all 83 pins over the slew limit at SS lie on four buffer nets of 18 to 91 loads (layout-7). 
+- Hand-off views: the Liberty models carry no on-chip variation (optimistic by up to 28.5 ps at SS in the release run) and one clock-to-output table for early and late timing; the FF SPEF is the SS extraction, because the rules have one corner.
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
 - Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The bench of `signoff` runs without the RTL's immediate assertions; only `make bench` checks them.
-- Own checks on layout run 7's final layout (`runs/layout-7.rst`): scan flush, four-state reset and port insertion pass; the clock tree check fails on skew, 84.5 ps at SS against 80 ps, set by three write data registers of the enhanced-layer SRAM of bank 1 that are clocked about 12 ps before any other sink (72.1 ps without them), under a copy of that SRAM's request gate; the size check fails on the starting utilization, 54.6% against 54% within 0.5 points, because the RTL after the freeze synthesizes to 18,235.6 um2 in the outline fixed at the freeze. Neither has a fix yet, so `make signoff` ends with an error whatever the command's verdict. The four-state rejects target needs a final netlist and is not run in CI.
-- signoff-2's power report gives each SRAM 2.81 mW, the typical view's figure, while the specification's macro figures are 1.5 and 2.5 mW; how the two enter the 62.82 mW was not examined.
+- Own checks on the release layout (`runs/layout-8.rst`): scan flush, four-state reset and port insertion pass; the clock tree check fails on skew, 84.5 ps at SS against 80 ps, set by three write data registers of the enhanced-layer SRAM of bank 1 that are clocked 12.5 ps before any other sink (72.1 ps without them), under a copy of that SRAM's request gate whose clock input lies 29 ps before any other leaf's (`runs/eco-8a.rst`); the size check fails on the starting utilization, 54.6% against 54% within 0.5 points, because the RTL after the freeze synthesizes to 18,235.6 um2 in the outline fixed at the freeze. So `make signoff` ends with an error whatever the command's verdict. The four-state rejects target needs a final netlist and is not run in CI.
+- Power counts each SRAM twice, the typical view's 2.81 mW and the specification's 1.5 or 2.5 mW (22.48 and 14.0 mW, together 36.48 mW of the 63.88 mW of signoff-5), so the total is an upper estimate (integration notes, Power).
 - The planned size of about 48,000 placed cells was corrected to about 140,000 from the first synthesis and to about 155,000 from the placed count of layout run 7 (specification, Derived sizes).
 
 The block is one flat level, so flat timing across a hierarchy does not apply, and no partition or flat-timing script exists.
@@ -75,7 +75,7 @@ Bad inputs: `--inject` options of the simulation scripts, `tests/cases/xprop_req
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), integration notes, design review |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), integration notes, design review, release notes (`release.rst`) |
 | `rtl/` | SystemVerilog, one module per file, `ldm_pkg.sv` holds `LANES` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python model, vector generator, full-scale study |
