@@ -46,6 +46,13 @@ puts [lindex $lines end]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 global_route -start_incremental
 
+# clock skew
+# The specification's skew limit at SS, with a margin for the detailed route of the new nets.
+set eco_skew_limit 80.0
+set eco_skew_margin 5.0
+set eco_skew_buffer BUFx3_ASAP7_75t_SL
+set skew_buffers [eco_skew_buffers core_clk ss $eco_skew_limit $eco_skew_margin $eco_skew_buffer 2 $out_dir/eco.spef $routed]
+
 # slew
 # The margin is smaller than before routing because the nets are timed on their extraction.
 set eco_slew_rounds 3
@@ -158,8 +165,8 @@ foreach kind {added resized moved swapped} {
   }
 }
 close $report
-lappend lines [format "threshold swaps %d; cells added %d (%d slew and %d hold buffers by insert_buffer), resized %d, moved %d; nets to route %d" \
-  $swaps [llength [dict get $changes added]] $slew_buffers $hold_buffers [llength [dict get $changes resized]] \
+lappend lines [format "threshold swaps %d; cells added %d (%d skew, %d slew and %d hold buffers by insert_buffer), resized %d, moved %d; nets to route %d" \
+  $swaps [llength [dict get $changes added]] $skew_buffers $slew_buffers $hold_buffers [llength [dict get $changes resized]] \
   [llength [dict get $changes moved]] [dict size $touched]]
 set handle [open ${reports}_summary.txt a]
 puts $handle [join $lines \n]

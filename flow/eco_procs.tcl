@@ -419,3 +419,68 @@ proc eco_refresh_parasitics {spef routed} {
   }
   return $count
 }
+
+# late arrival of the rising clock edge at a clock pin in one scene, empty when the clock does not reach it
+proc eco_clock_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} { return {} }
+  if {![string is double -strict $late]} { error "unparsed arrival at [get_full_name $pin]: $text" }
+  return $late
+}
+
+# late arrivals of a clock at its sinks in one scene, as {arrival pin} sorted by arrival. The sinks are
+# those of the project's clock tree check: register and SRAM clock pins, clock gates left out.
+proc eco_clock_sinks {clock scene} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} { continue }
+    set arrival [eco_clock_arrival $pin $clock $scene]
+    if {$arrival eq ""} { continue }
+    lappend arrivals [list $arrival $pin]
+  }
+  if {[llength $arrivals] == 0} { error "$clock reaches no sink at $scene" }
+  return [lsort -real -index 0 $arrivals]
+}
+
+# Clock skew: the sinks that arrive more than (limit - margin) before the latest sink get a buffer between
+# them and their leaf driver, one buffer for the early sinks of each driver, placed at their centre.
+# The tree builder balances the leaf drivers' inputs, not the sinks, so a leaf driver with a light load
+# passes the edge earlier than the rest (layout-7: 3 sinks of one clock gate copy 12 ps before any other).
+proc eco_skew_buffers {clock scene limit margin buffer rounds spef routed} {
+  set total 0
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    set arrivals [eco_clock_sinks $clock $scene]
+    set first [lindex $arrivals 0 0]
+    set last [lindex $arrivals end 0]
+    set threshold [expr {$last - $limit + $margin}]
+    set groups [dict create]
+    foreach entry $arrivals {
+      lassign $entry arrival pin
+      if {$arrival >= $threshold} { break }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} { error "[get_full_name $pin] has [llength $driver] clock drivers" }
+      dict lappend groups [get_full_name $driver] $pin
+    }
+    puts [format "eco skew round %d: %s at %s from %.1f to %.1f ps, skew %.1f ps; %d sinks under %.1f ps on %d drivers" \
+      $round $clock $scene $first $last [expr {$last - $first}] \
+      [tcl::mathop::+ 0 {*}[lmap {driver pins} $groups {llength $pins}]] $threshold [dict size $groups]]
+    # the round after the last only reports
+    if {[dict size $groups] == 0 || $round > $rounds} { break }
+    dict for {driver pins} $groups {
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      incr total
+      insert_buffer -buffer_cell $buffer -load_pins $pins \
+        -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+        -buffer_name eco_skew_$total -net_name eco_skew_net_$total
+      puts "eco skew buffer eco_skew_$total after $driver for [llength $pins] sinks"
+    }
+    eco_refresh_parasitics $spef $routed
+  }
+  return $total
+}
