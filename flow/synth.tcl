@@ -50,6 +50,9 @@ dfflibmap -liberty $seq_lib {*}$dff_dont_use
 opt
 
 # logic mapped for delay
+# flow/abc_delay.script buffers a net only past 16 loads (buffer -N 16, ABC's default is 10): the
+# placement and repair stages buffer those nets again from the placed wires, and with the default the
+# synthesized area put the starting utilization at 54.6% against 54% (place-8b).
 setundef -zero
 set abc_libs {}
 foreach lib [corner_libs SS] { lappend abc_libs -liberty $lib }

@@ -1,5 +1,5 @@
 ECO run eco-8a: a clock skew step before the slew repair
-======================================================
+========================================================
 
 The clock tree check fails on layout run 7 with a ``core_clk`` skew of 84.5 ps at SS against the specification's 80 ps. Run eco-8a reads why, and tries a step of the post-route ECO stage that removes the cause's effect on the routed database.
 
