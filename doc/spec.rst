@@ -363,3 +363,5 @@ The slot select is replicated by commit ``52ba268``, for the reason given by run
 The ML metric and the minima of each slot have a clock gate of their own (``metric_gate``), for the reason given by run synth-5 in the run table. Synthesis had gated them behind the slot gate on their register enable, which passes the stop and skip compares of stage 5, and the placement stage moves such a gate onto the root clock and copies it to every cluster of the slot's registers, so its enable missed setup after placement (place-4). Whether a leaf ends its cell needs no compare, so the new gate opens exactly on the leaf updates, decoded from flip-flops, and its registers are written with no enable. Every register holds the same value in every cycle as before. The context and search state registers behind the slot gate and the result register keep enables that pass the compares, because the end of a cell at an inner node is decided by them.
 
 The stop and skip tests of stage 5 and the end-of-cell decision that follows from them are a module of their own (``search_lane_tests``), and the context registers of each slot have a clock gate of their own (``context_gate``), for the reason given by run synth-6 in the run table. After synth-5 the worst endpoints of place-5 were the enables of the context gates, 170.9 ps short: the skip compare had become a ripple chain of 290 ps inside the whole design, and the enable that synthesis gave the context behind the slot gate was ANDed with the slot gate's enable by the placement stage on its way to the gate copies. The new module is mapped on its own, as the metric update is, and holds the same expressions; an assertion checks its decision against the next node that stage 5 selects. The context is written on a load alone, which always comes with the slot gate open, so its own gate opens on the load and its registers are written with no enable. Every register holds the same value in every cycle as before.
+
+The result valid register of each search lane is copied for the output unit's lane select (``valid_copy`` in ``search_lane``, ``result_group`` in ``llr_unit``), for the reason given by layout run 9 in the run table. Its worst setup paths after the tree (cts-9, +26.8 ps), at global route (grt-9, +10.4 ps, the worst endpoint but two) and on the ECO stage's extraction (eco-9, +2.0 ps at ``llr_output.rounded[88]``) start at a lane's ``result_valid``, which selects that lane's operands for every bit of the output unit's subtractors: about 500 loads through a tree of five buffers, 250 ps from the register's clock to the first multiplexer gate at SS. The register is now copied 21 times in each lane, once for the operands of each of the 20 hypothesis bits (about 40 loads each) and once for the index, found and ML bits, so that no register drives the whole multiplexer. Each copy is a register of its own with a keep attribute, because synthesis merged the bits of a single copy vector into one register; an assertion in the search lane checks that every copy equals the valid register, and the lane arbitration and the handshake still use the valid register itself. The change adds 40 flip-flops, and synthesis gives 136,568 cells and 24,915 um2 against 136,155 cells and 24,829 um2 (macros included); the outline stays as fixed.

@@ -82,6 +82,7 @@ module ldm_demapper
   logic [LANES-1:0]       context_ready;
   cell_context_t [LANES-1:0] context_out;
   logic [LANES-1:0]       result_valid;
+  logic [LANES-1:0][RESULT_COPIES-1:0] result_valid_copy;
   logic [LANES-1:0]       result_ready;
   cell_result_t [LANES-1:0] result_out;
   logic [LANES-1:0]       lane_idle;
@@ -253,6 +254,7 @@ module ldm_demapper
       .context_ready (context_ready[l]),
       .context_in    (context_out[l]),
       .result_valid  (result_valid[l]),
+      .result_valid_copy (result_valid_copy[l]),
       .result_ready  (result_ready[l]),
       .result_out    (result_out[l]),
       .idle          (lane_idle[l])
@@ -269,6 +271,7 @@ module ldm_demapper
     .core16            (search_config.core16),
     .enh64             (search_config.enh64),
     .result_valid      (result_valid),
+    .result_valid_copy (result_valid_copy),
     .result_ready      (result_ready),
     .result_in         (result_out),
     .m_llr_core_tvalid (m_llr_core_tvalid),

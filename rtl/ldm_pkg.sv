@@ -16,6 +16,8 @@ package ldm_pkg;
   localparam int LLR_WIDTH = 8;
   localparam int INDEX_WIDTH = 16;
   localparam int HYP_BITS = 20;
+  // copies of a lane's result valid register: one for each hypothesis bit's operands and one for the rest
+  localparam int RESULT_COPIES = HYP_BITS + 1;
   localparam int TABLE_LEVELS = 32;
   localparam int LABEL_WIDTH = 5;
   localparam int CORE_BITS = 8;

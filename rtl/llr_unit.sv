@@ -9,6 +9,7 @@ module llr_unit
   input  logic                     core16,
   input  logic                     enh64,
   input  logic [LANES-1:0]         result_valid,
+  input  logic [LANES-1:0][RESULT_COPIES-1:0] result_valid_copy,
   output logic [LANES-1:0]         result_ready,
   input  cell_result_t [LANES-1:0] result_in,
   output logic                     m_llr_core_tvalid,
@@ -39,16 +40,35 @@ module llr_unit
 
   always_comb begin
     select = '0;
-    result = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
       if (result_valid[l])
         select = LANES'(1) << l;
     end
-    for (int l = 0; l < LANES; l++) begin
-      if (select[l])
-        result = result | result_in[l];
+  end
+
+  // the operands are selected with the lanes' copies of their valid registers, one copy for each
+  // hypothesis bit and one for the index, found and ml bits, so that no register drives the whole
+  // multiplexer; every copy equals its valid register (assertion in the search lane)
+  cell_result_t [RESULT_COPIES-1:0] result_copy;
+
+  for (genvar c = 0; c < RESULT_COPIES; c++) begin : result_group
+    logic [LANES-1:0] group_select;
+
+    always_comb begin
+      group_select = '0;
+      result_copy[c] = '0;
+      for (int l = LANES - 1; l >= 0; l--) begin
+        if (result_valid_copy[l][c])
+          group_select = LANES'(1) << l;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (group_select[l])
+          result_copy[c] = result_copy[c] | result_in[l];
+      end
     end
   end
+
+  assign result = result_copy[HYP_BITS];
 
   assign accept = |(result_valid & result_ready);
 
@@ -61,11 +81,11 @@ module llr_unit
   assign half = scale == 3'd0 ? '0 : (PRIOR_WIDTH+1)'(1) << (scale - 3'd1);
 
   for (genvar a = 0; a < 4; a++) begin : axis_prior
-    assign prior[5*a] = result.prior_core[2*a];
-    assign prior[5*a+1] = result.prior_core[2*a+1];
-    assign prior[5*a+2] = result.prior_enh[3*a];
-    assign prior[5*a+3] = result.prior_enh[3*a+1];
-    assign prior[5*a+4] = result.prior_enh[3*a+2];
+    assign prior[5*a] = result_copy[5*a].prior_core[2*a];
+    assign prior[5*a+1] = result_copy[5*a+1].prior_core[2*a+1];
+    assign prior[5*a+2] = result_copy[5*a+2].prior_enh[3*a];
+    assign prior[5*a+3] = result_copy[5*a+3].prior_enh[3*a+1];
+    assign prior[5*a+4] = result_copy[5*a+4].prior_enh[3*a+2];
   end
 
   for (genvar b = 0; b < HYP_BITS; b++) begin : bit_difference
@@ -73,8 +93,8 @@ module llr_unit
     logic [RAW_WIDTH-1:0] subtrahend;
     logic [RAW_WIDTH-1:0] offset;
 
-    assign minuend = result.ml_bits[b] ? RAW_WIDTH'(result.ml_metric) : RAW_WIDTH'(result.minimum[b]);
-    assign subtrahend = result.ml_bits[b] ? RAW_WIDTH'(result.minimum[b]) : RAW_WIDTH'(result.ml_metric);
+    assign minuend = result_copy[b].ml_bits[b] ? RAW_WIDTH'(result_copy[b].ml_metric) : RAW_WIDTH'(result_copy[b].minimum[b]);
+    assign subtrahend = result_copy[b].ml_bits[b] ? RAW_WIDTH'(result_copy[b].minimum[b]) : RAW_WIDTH'(result_copy[b].ml_metric);
     assign offset = RAW_WIDTH'(half) - RAW_WIDTH'($signed(prior[b]));
     assign rounded_next[b] = minuend - subtrahend + offset;
   end

@@ -9,6 +9,7 @@ module search_lane
   output logic           context_ready,
   input  cell_context_t  context_in,
   output logic           result_valid,
+  output logic [RESULT_COPIES-1:0] result_valid_copy,
   input  logic           result_ready,
   output cell_result_t   result_out,
   output logic           idle
@@ -1005,6 +1006,29 @@ module search_lane
       result_valid <= 1'b0;
     else
       result_valid <= result_valid_next;
+  end
+
+  // copies of the result valid register for the output unit's lane select, one for each group of
+  // about 40 operand bits there; each is a register of its own with keep, which stops synthesis
+  // from merging the equal registers (the bits of one vector register were merged)
+  for (genvar c = 0; c < RESULT_COPIES; c++) begin : valid_copy
+    (* keep *)
+    logic copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        copy <= 1'b0;
+      else
+        copy <= result_valid_next;
+    end
+
+    assign result_valid_copy[c] = copy;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset)
+      assert (!reset_seen || result_valid_copy == {RESULT_COPIES{result_valid}});
   end
 
   always_ff @(posedge clk) begin
