@@ -42,9 +42,12 @@ set lines [list [eco_timing_line before]]
 set eco_swapped [dict create]
 set eco_original [dict create]
 
-# setup: LVT to SLVT on the violating paths, leaving cells under 15 ps of hold slack alone, at most
-# 30% SLVT (the specification allows 35%)
-set setup_swaps [eco_setup_swaps 0 15 0.30 4]
+# setup: LVT to SLVT on the paths under a margin, leaving cells under 15 ps of hold slack alone, at
+# most 30% SLVT (the specification allows 35%). The margin covers the detailed route of the ECO's
+# nets: in eco-8a the route of 122 nets cost the worst path 8.0 ps (+9.8 to +1.8 ps), and in eco-9f
+# the route of every signal net cost it 15.0 ps (+2.0 to -13.0 ps). Until then the stage swapped
+# only on violating paths and entered its route with the +2.0 ps of layout run 9.
+set setup_swaps [eco_setup_swaps 15 15 0.30 4]
 lappend lines [eco_timing_line "setup"]
 # hold: one threshold step slower on the FF hold paths under 2 ps, on cells with 60 ps of setup slack
 set hold_swaps [eco_hold_swaps 2 60 6]

@@ -54,9 +54,11 @@ set eco_skew_buffer BUFx3_ASAP7_75t_SL
 set skew_buffers [eco_skew_buffers core_clk ss $eco_skew_limit $eco_skew_margin $eco_skew_buffer 2 $out_dir/eco.spef $routed]
 
 # slew
-# The margin is smaller than before routing because the nets are timed on their extraction.
+# The margin is that of the stages before routing (flow/settings.tcl), because the ECO's route may
+# route every signal net afresh (flow/eco_route.tcl): in eco-9f that route took a net of 55 loads,
+# under the limit on the ECO's extraction with the former 10% margin, to 323.5 ps at FF.
 set eco_slew_rounds 3
-set eco_slew_margin 10
+set eco_slew_margin $slew_margin
 set over [expr {[llength [eco_slew_pins ss]] + [llength [eco_slew_pins ff]]}]
 for {set round 1} {$round <= $eco_slew_rounds && $over > 0} {incr round} {
   repair_design -slew_margin $eco_slew_margin -cap_margin 10

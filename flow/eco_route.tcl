@@ -18,13 +18,18 @@ set placed [eco_instances]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # detailed route
-# On a routed block the router can stop with DRT-1231 (a pin without an access point) on a net that
-# no repair touched. The wires of such nets are destroyed too and the router is run again.
 # The router's passes are bounded lower than in the route stage: the 4 markers at the stacked SRAMs
 # of route-1 stay from its fifth pass on, and every further pass only revisits them.
 # When the repairs of flow/eco_apply.tcl touched no net (threshold swaps only, whose views share
 # outline, pins and obstructions), every wire of the route stage stands and the router is not run:
 # on this die its first pass alone takes about 15 minutes, whatever the number of nets to route.
+# On a routed block the router can stop with DRT-1231 (a pin without an access point) on a pin whose
+# net no repair touched and whose wires stand. In layout run 9 it did so on scan enable pins of
+# flip-flops with no new cell beside them, and in eco-9t destroying the named nets' wires did not
+# converge: each new attempt stopped on other such pins. In eco-9f the router, given the same
+# database with every signal wire destroyed and the global route's guides kept, routed the whole
+# block to no violation. So the first attempt routes the repaired nets only and, if it stops on
+# DRT-1231, the second routes every signal net afresh.
 set handle [open $out_dir/eco_route_nets.txt]
 set nets_to_route [string trim [read $handle]]
 close $handle
@@ -32,11 +37,13 @@ if {![string is integer -strict $nets_to_route]} {
   error "ECO route: unreadable net count '$nets_to_route' in $out_dir/eco_route_nets.txt"
 }
 set eco_route_iterations 20
-set eco_route_attempts [expr {$nets_to_route > 0 ? 3 : 0}]
+set eco_route_attempts [expr {$nets_to_route > 0 ? 2 : 0}]
 if {$nets_to_route == 0} {
   puts "eco route: no net to route, the detailed router is not run"
 }
+set eco_route_mode "repaired nets"
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+  puts "eco route attempt $attempt: $eco_route_mode"
   # tee runs its command as a list of words, with no substitution
   set route [list detailed_route \
     -droute_end_iter $eco_route_iterations \
@@ -46,8 +53,8 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     -verbose 1]
   set failed [catch {tee -variable route_log $route} message]
   if {!$failed} { break }
-  # The router raises DRT-1231 in its worker threads. In layout run 9 the retry found no pin in the
-  # captured output while the stage log held the line, so the stage log is read as well.
+  # The router raises DRT-1231 in its worker threads, and in layout run 9 the captured output held
+  # no such line while the stage log did, so the stage log is read as well.
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
   set stage_log [file join $out_dir logs eco.log]
   if {[file readable $stage_log]} {
@@ -57,25 +64,20 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     lappend pins {*}[regexp -all -inline {Pin (\S+) does not have access point} $stage_text]
   }
   puts "eco route attempt $attempt: $message, [string length $route_log] characters captured, [expr {[llength $pins] / 2}] pin lines without access point"
-  if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == $eco_route_attempts} {
+  if {$message ne "DRT-1231" || $attempt == $eco_route_attempts} {
     error "ECO detailed route failed: $message"
   }
-  set nets [dict create]
-  foreach {match pin} $pins {
-    # the router may print the name with or without the escapes that the database keeps
-    foreach name [list $pin [string map {\\ {}} $pin] [string map {[ \\[ ] \\]} $pin]] {
-      set iterm [$block findITerm $name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        break
-      }
-    }
+  set all [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    dict set all [$net getName] $net
   }
-  if {[dict size $nets] == 0} {
-    error "ECO detailed route failed: DRT-1231 on pins of no known net: [lrange $pins 0 5]"
-  }
-  puts "eco route attempt $attempt: DRT-1231 on [expr {[llength $pins] / 2}] pins, wires of [eco_destroy_wires $nets] more nets destroyed"
+  puts "eco route attempt $attempt: DRT-1231, wires of [eco_destroy_wires $all] signal nets destroyed, the global route's guides kept"
+  set eco_route_mode "every signal net"
 }
+set handle [open ${reports}_summary.txt a]
+puts $handle "detailed route: [expr {$eco_route_attempts == 0 ? {not run} : "$eco_route_mode, attempt $attempt"}]"
+close $handle
 
 # fill
 # The route stage's fill and its SLVT twins, and RVT twins for the cells that the hold swaps of
@@ -95,7 +97,7 @@ foreach kind {added removed resized moved swapped} {
 if {[llength $wrong]} {
   error "ECO routing changed cells: [llength $wrong], first [lrange $wrong 0 4]"
 }
-write_db $out_dir/eco.odb
+write_db $out_dir/eco_routed.odb
 
 # timing on a new extraction of the result
 # The database is written first, because extraction drops the router's patch wires.

@@ -78,8 +78,8 @@ route: grt
 eco: route
 	flow/swap.sh $(FLOW_ROUTE_MEMORY_GB)
 	flow/stage.sh eco $(FLOW_OUT)/eco.odb \
-	  "$(FLOW_OUT)/route.odb $(FLOW_SDC) flow/eco.tcl flow/eco_procs.tcl flow/eco_apply.tcl flow/eco_route.tcl $(route_common)" \
-	  sh -c '$(openroad_run) flow/eco.tcl && $(openroad_run) flow/eco_apply.tcl && openroad -no_init -threads $(FLOW_ROUTE_THREADS) -exit flow/eco_route.tcl'
+	  "$(FLOW_OUT)/route.odb $(FLOW_SDC) flow/eco.tcl flow/eco_procs.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_touch.tcl $(route_common)" \
+	  sh -c '$(openroad_run) flow/eco.tcl && $(openroad_run) flow/eco_apply.tcl && openroad -no_init -threads $(FLOW_ROUTE_THREADS) -exit flow/eco_route.tcl && $(openroad_run) flow/eco_touch.tcl'
 	@cat $(FLOW_OUT)/reports/eco_summary.txt
 
 final: eco
