@@ -70,6 +70,36 @@ so the retry found the pins (each once in the captured output and once in the st
 
 and run eco-9t was stopped in its third and last attempt, to free the machine. All five pins, the one of layout run 9 and these four, are scan enable inputs of flip-flops, and each attempt names other ones, so destroying the wires of the named nets does not converge here: the retry now works as written, but the ECO's detailed route of layout run 9 does not finish. Why these scan enable pins lose their access points has not been found. A one-off OpenROAD session on the ECO's placed database (``eco_placed.odb`` of eco-9) ruled out one candidate: none of the five flip-flops has a cell that the ECO added within one site of it, and the nets on their scan enable pins still carry their wires from the route stage, so no repair touched them.
 
+A second one-off session on the same database read every pin of the five flip-flops (``SDFHx1_ASAP7_75t_L``, four in orientation R0 and one in MX): the nets on their D, SI, QN, SE and clock pins all carry their wires, and no pin of any cell within 2 um sideways and 0.6 um up or down of them lies on a net whose wires the ECO destroyed. So the router stops on pins of nets that no ECO edit touched, far from any edit. Nor does it stop the same way on the same input: the first attempt of eco-9t had the database, nets and thread count of the run's ECO route and stopped on three other pins 1 to 3 minutes into pass 0, where the run's stopped on one pin after 12 min 52 s. The stored access points of the database give each of the 23,094 scan enable pins of ``SDFHx1`` flip-flops a preferred access point, these five included.
+
+Run eco-9f: every signal net routed afresh
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run eco-9f is ``flow/eco_route.tcl`` of 27000db, at 14 threads in a folder of its own, on eco-9's ``eco_placed.odb``, with one change made for the probe: before the router, the wires of every net that is neither special nor a supply were destroyed ("wires of 156600 nets destroyed"), and the guides of the ECO's incremental global route were kept. The router ran pin access in 6 min 11 s and then passes of 60,797, 10,183, 8,115, 246, 4, 3, 3 and 0 violations (26.7, 28.8, 22.6 and 11.4 minutes for the first four), 1 h 31 min 17 s in all, with no DRT-1231; its own peak was 47,823 MB (GNU time 48,970,656 kB), and the script took 6,430 s from start to end. The last line of its summary, on the new extraction::
+
+    routed   setup WNS   -13.0 ps TNS     -13.0 ps endpoints     1  hold ss   23.9 ps  hold ff    2.9 ps  slew ss    1  slew ff    6
+
+The one failing endpoint is ``llr_output.rounded[70]`` from ``lanes[1].lane.result_valid``: 290 ps from the launch clock to the output of the fifth buffer of the select tree (``place9058``, ``BUFx12f``, 55 loads, 116.6 ps), and a capture clock 37.5 ps earlier than the launch clock. The pins over the slew limit are six inputs of the net ``net5607`` (``place5607``, ``BUFx6f_ASAP7_75t_SL``, 55 loads), up to 323.5 ps at FF, which the ECO's extraction had under the limit. The clock nets are routed afresh too. ``scripts/clock_tree_check.tcl`` on eco-9f's database and extraction (one-off, with ``CHECK_DB``, ``CHECK_SPEF_SS`` and ``CHECK_SPEF_FF`` set to them) gave::
+
+    insertion at ss   309.4 ps, limit 350.0
+    skew at ss         65.4 ps, limit 80.0
+    insertion at ff   212.4 ps, skew at ff 52.0 ps (not limited)
+    CLOCK TREE PASS
+
+so the skew step's 66.4 ps on the estimate held after the new route. A full route finishes where the targeted one does not, at about 65 minutes more than the targeted route of eco-8a, and it moves the timing of nets that the ECO did not touch: 15.0 ps of setup on the worst path.
+
+Threshold swaps on the routed result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_touch.tcl`` (new in 652cab4) reads the ECO's routed database without extraction, reads the ECO route's extraction of it back at SS and FF, and swaps thresholds only, which leaves every wire. Run on eco-9f's ``eco.odb`` and ``eco_routed.spef`` at 4 threads (321 s, 4.7 GB)::
+
+    eco setup round 1: 1 endpoints under 5 ps, 5 swaps to SLVT, 0 held by the hold guard, WNS 7.1 ps, SLVT 11.7 %
+    eco slew: 1 nets with a pin over the limit, 0 drivers swapped to SLVT
+    routed   setup WNS   -13.0 ps TNS     -13.0 ps endpoints     1  hold ss   23.9 ps  hold ff    2.9 ps  slew ss    1  slew ff    6
+    touch    setup WNS     7.1 ps TNS       0.0 ps endpoints     0  hold ss   23.9 ps  hold ff    2.9 ps  slew ss    1  slew ff    6
+
+Setup is met at +7.1 ps with five swaps. The slew misses stay, because the driver of ``net5607`` is already SLVT and a swap can do nothing more for it; the ECO stage now repairs slew before its route with the 20% margin of the stages before routing instead of 10%. Commit 652cab4 makes the ECO's route try the repaired nets first and, if the router stops on DRT-1231, destroy every signal wire and route again, and it adds this script as the ECO stage's last step; its setup swaps before the route now act on paths under 15 ps (the loss of eco-9f) instead of 0 ps. These changes have not yet been through a complete run.
+
 Stage times
 -----------
 
