@@ -100,6 +100,24 @@ Threshold swaps on the routed result
 
 Setup is met at +7.1 ps with five swaps. The slew misses stay, because the driver of ``net5607`` is already SLVT and a swap can do nothing more for it; the ECO stage now repairs slew before its route with the 20% margin of the stages before routing instead of 10%. Commit 652cab4 makes the ECO's route try the repaired nets first and, if the router stops on DRT-1231, destroy every signal wire and route again, and it adds this script as the ECO stage's last step; its setup swaps before the route now act on paths under 15 ps (the loss of eco-9f) instead of 0 ps. These changes have not yet been through a complete run.
 
+Run eco-9p: the ECO of 652cab4 before its route, on route-9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run eco-9p is ``flow/eco.tcl`` and ``flow/eco_apply.tcl`` of 652cab4 with a time stamp printed after each top-level command, at 4 threads under ``nice 19`` beside layout run 10, on route-9's ``route.odb``. Its summary::
+
+    before   setup WNS     2.0 ps TNS       0.0 ps endpoints     0  hold ss   12.8 ps  hold ff   -8.2 ps  slew ss   59  slew ff   29
+    setup    setup WNS    15.1 ps TNS       0.0 ps endpoints     0  hold ss   12.8 ps  hold ff   -8.2 ps  slew ss   59  slew ff   29
+    hold     setup WNS    15.1 ps TNS       0.0 ps endpoints     0  hold ss   16.7 ps  hold ff    2.0 ps  slew ss   59  slew ff   29
+    slew     setup WNS    15.1 ps TNS       0.0 ps endpoints     0  hold ss   16.7 ps  hold ff    2.0 ps  slew ss   20  slew ff   18
+    swaps: setup 34, hold 119, slew drivers 4
+    swapped  setup WNS    15.1 ps TNS       0.0 ps endpoints     0  hold ss   16.7 ps  hold ff    2.0 ps  slew ss   20  slew ff   18
+    slew     setup WNS    16.7 ps TNS       0.0 ps endpoints     0  hold ss   16.7 ps  hold ff   -1.9 ps  slew ss    0  slew ff    0
+    setup    setup WNS    16.7 ps TNS       0.0 ps endpoints     0  hold ss   16.7 ps  hold ff   -1.9 ps  slew ss    0  slew ff    0
+    hold     setup WNS    10.6 ps TNS       0.0 ps endpoints     0  hold ss   23.0 ps  hold ff    5.0 ps  slew ss    0  slew ff    0
+    threshold swaps 157; cells added 399 (2 skew, 0 slew and 2 hold buffers by insert_buffer), resized 3, moved 0; nets to route 751
+
+The 15 ps margin took 34 swaps in two rounds (+2.0 to +15.1 ps); the slew repair at 20% added more buffers than at 10% (399 cells added against 214 in eco-9, 751 nets to route against 424) and left FF hold at -1.9 ps, and the hold buffers that followed took setup back to +10.6 ps. ``flow/eco.tcl`` took 556 s, of which extraction 150 s and each of its two SPEF reads about 78 s; ``flow/eco_apply.tcl`` took 1,436 s at a peak of 14.4 GB, of which about 900 s went to reading the 303 MB SPEF again, at SS and at FF, each time a repair step restores the extraction (about 150 s a time). Reading the SPEF once without a corner is no shortcut: on eco-9f's extraction it gave FF hold +0.5 ps and no slew pin over the limit at FF, against +2.9 ps and six pins with a read for each corner, so the FF scene did not get the same parasitics.
+
 Stage times
 -----------
 
