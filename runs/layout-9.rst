@@ -70,7 +70,7 @@ so the retry found the pins (each once in the captured output and once in the st
 
 and run eco-9t was stopped in its third and last attempt, to free the machine. All five pins, the one of layout run 9 and these four, are scan enable inputs of flip-flops, and each attempt names other ones, so destroying the wires of the named nets does not converge here: the retry now works as written, but the ECO's detailed route of layout run 9 does not finish. Why these scan enable pins lose their access points has not been found. A one-off OpenROAD session on the ECO's placed database (``eco_placed.odb`` of eco-9) ruled out one candidate: none of the five flip-flops has a cell that the ECO added within one site of it, and the nets on their scan enable pins still carry their wires from the route stage, so no repair touched them.
 
-A second one-off session on the same database read every pin of the five flip-flops (``SDFHx1_ASAP7_75t_L``, four in orientation R0 and one in MX): the nets on their D, SI, QN, SE and clock pins all carry their wires, and no pin of any cell within 2 um sideways and 0.6 um up or down of them lies on a net whose wires the ECO destroyed. So the router stops on pins of nets that no ECO edit touched, far from any edit. Nor does it stop the same way on the same input: the first attempt of eco-9t had the database, nets and thread count of the run's ECO route and stopped on three other pins 1 to 3 minutes into pass 0, where the run's stopped on one pin after 12 min 52 s. The stored access points of the database give each of the 23,094 scan enable pins of ``SDFHx1`` flip-flops a preferred access point, these five included.
+A second one-off session on the same database read every pin of the five flip-flops (``SDFHx1_ASAP7_75t_L``, four in orientation R0 and one in MX): the nets on their D, SI, QN, SE and clock pins all carry their wires, and no pin of any cell within 2 um sideways and 0.6 um up or down of them lies on a net whose wires the ECO destroyed. Against the route stage's database, no cell within 3 um sideways in their rows or the rows next to them was added or changed its master (the ECO's 123 threshold swaps), except one hold buffer 2.6 um from one of them. So the router stops on pins of nets that no ECO edit touched, far from any edit. Nor does it stop the same way on the same input: the first attempt of eco-9t had the database, nets and thread count of the run's ECO route and stopped on three other pins 1 to 3 minutes into pass 0, where the run's stopped on one pin after 12 min 52 s. The stored access points of the database give each of the 23,094 scan enable pins of ``SDFHx1`` flip-flops a preferred access point, these five included.
 
 Run eco-9f: every signal net routed afresh
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
