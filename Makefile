@@ -28,13 +28,20 @@ mutants:
 
 test: model-test function
 
-# full sign-off on the layout that make builds, then the project's own checks
+# full sign-off on the layout that make builds, with the project's own checks beside it: the
+# command's routing check alone took 53 minutes of its 54 in the release run, and the own checks
+# read only the final database, netlist and extraction, as the command does.
+SIGNOFF_JOBS ?= 12
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) > build/signoff.log 2>&1; echo $$? > build/signoff.status
+	@rm -f build/signoff.status build/own-checks.status
+	@{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1; echo $$? > build/signoff.status; } & \
+	$(MAKE) --no-print-directory own-checks > build/own-checks.log 2>&1; echo $$? > build/own-checks.status; \
+	wait
 	@grep -E '^(PASS|FAIL|OPEN|N/A|SKIP|ERROR) ' build/signoff.log || true
 	@tail -n 1 build/signoff.log
-	$(MAKE) --no-print-directory own-checks
-	@test "$$(cat build/signoff.status)" = 0
+	@cat build/own-checks.log
+	@test "$$(cat build/signoff.status)" = 0 && test "$$(cat build/own-checks.status)" = 0
 
 OWN_CHECKS = check-scan-flush check-xprop check-clock-tree check-port-insertion check-size
 

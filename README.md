@@ -2,7 +2,7 @@
 
 `ldm_demapper` is the joint MIMO layered-division-multiplexing demapper of a terrestrial TV demodulator, built as an ASAP7 hard macro at 995.328 MHz. For each cell of two cross-polarized streams it runs a prior-weighted sorted-enumeration sphere search over a four-level real tree (core QPSK or 16QAM superposed on enhanced 16QAM or 64QAM) in two six-slot search lanes, and sends extrinsic 8-bit LLRs for both layers. Cells and priors are held in ping-pong tiles of eight SRAM macros. Configuration comes over a 100 MHz register ring.
 
-Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `doc/release.rst`. Its layout was built by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` (the same build inputs) in an empty build folder, and `signoff` gave SIGNOFF PASS with the release bars on it (layout run 8 and signoff-5, `runs/layout-8.rst`): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met and `make signoff` ends with an error: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%. The commits after the release add a clock skew step to the ECO stage (eco-8a: 77.4 ps on the release layout after the detailed route of its new net and the extraction) and bound synthesis buffering at 16 loads (starting utilization 54.0%). One `make signoff` from a clean checkout of the commit with both, `93083ef` (layout run 9, `runs/layout-9.rst`), stopped in the ECO stage's detailed route on a pin without an access point (DRT-1231), because the stage's retry for that case found no pin name; it gives no sign-off verdict. The stage now reads the stage log for those pins as well as the router's captured output; rerun on that run's ECO database (eco-9t), the retry found the pins and ran the router again, but each attempt stopped on other scan enable pins (three, then one), so the ECO's detailed route of that layout does not finish; why those pins lose their access points after the ECO's placement is open.
+Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `doc/release.rst`. Its layout was built by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` (the same build inputs) in an empty build folder, and `signoff` gave SIGNOFF PASS with the release bars on it (layout run 8 and signoff-5, `runs/layout-8.rst`): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met and `make signoff` ends with an error: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%. The commits after the release add a clock skew step to the ECO stage (eco-8a: 77.4 ps on the release layout after the detailed route of its new net and the extraction) and bound synthesis buffering at 16 loads (starting utilization 54.0%). One `make signoff` from a clean checkout of the commit with both, `93083ef` (layout run 9, `runs/layout-9.rst`), stopped in the ECO stage's detailed route on a pin without an access point (DRT-1231), because the stage's retry for that case found no pin name; it gives no sign-off verdict. Rerun on that run's ECO database, the router stopped on other scan enable pins in each attempt, also with the same database and thread count as the run (eco-9t), on pins of nets that no ECO edit touched; why is open. With every signal wire destroyed and the global route's guides kept, the router routed that database to no violation (eco-9f), so the ECO stage now routes every signal net afresh when the route of its repaired nets stops on DRT-1231, and ends with threshold swaps on the extraction of its routed result (commit `652cab4`; on eco-9f they took setup from -13.0 to +7.1 ps). With that commit and 21 copies of each lane's result valid register for the output unit's lane select (`43eb57c`), layout run 10, one `make signoff` from a clean checkout of `652cab4`, ended when its machine was shut down, a few minutes after its route stage's router had finished with no violation, and everything after that was lost with the build folder (`runs/layout-10.rst`), so it gives no verdict either.
 
 ![routed layout of the release, layout run 8 (commit ca1a3d5)](doc/layout.png)
 
@@ -43,7 +43,7 @@ Closed:
 - The flow stops a stage whose log has not grown for 20 minutes, every setup repair has an iteration bound and prints each endpoint, every hold repair a buffer bound, and the router stops after 20 passes. Each stage writes its wall time and peak memory to `build/flow/reports/stage_usage.txt`, and the stages and the router run at 14 threads (CI at 8).
 - Clock gate enables (synth-6): the stage-5 tests are mapped for delay and each slot's context has its own gate. The placed design reads -67.8 ps before repair (place-5: -170.9 ps), setup is met after repair (+35.5 ps), after the tree (+14.7 ps, placement estimates) and at global route after its repair to a 70 ps margin (+15.6 ps), with no overflow (`runs/layout-6.rst`).
 - Lane regions: the split lane is the slots' prior fields placed beside the prior SRAMs, which follow the data; with the context gate fixed it costs no timing, and no region is set (`runs/layout-6.rst`). The route stage makes sure of 56 GB of memory and swap before it starts, adding a swap file where the machine has less (grt-2).
-- Post-route ECO as a scripted stage: threshold swaps on the extraction, then sizing, slew and hold buffers on the routed database, legalization of only those cells, an incremental global route and a detailed route of the touched nets. On route-6 it took 70.5 minutes (the router 39.5 of them) and left setup +9.8 ps, FF hold +5.0 ps and no slew pin over the limit, with no router violation (eco-6).
+- Post-route ECO as a scripted stage: threshold swaps on the extraction, then sizing, slew and hold buffers on the routed database, legalization of only those cells, an incremental global route and a detailed route of the touched nets. On route-6 it took 70.5 minutes (the router 39.5 of them) and left setup +9.8 ps, FF hold +5.0 ps and no slew pin over the limit, with no router violation (eco-6). When the router stops on a pin without an access point (DRT-1231), which it did in every attempt on layout run 9's ECO database, on pins of nets that no repair touched and not on the same pins twice, the stage destroys every signal wire, keeps the global route's guides and routes the whole block again: on that database the route finished with no violation in 91 minutes (eco-9f, `runs/layout-9.rst`). It then swaps thresholds on the extraction of its routed result, which leaves every wire (touch-9f: setup -13.0 to +7.1 ps with five swaps).
 
 Open (`signoff/pending` is empty; signoff-5 gave SIGNOFF PASS with the release bars):
 - The detailed router needs about 48 GB, against the 40 GB aimed at (route-1, route-6, route-8 47.8 GB, and the ECO's route with only 120 nets to route 47.7 GB); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed (9 GB in the release run, of which at most 3.9 GB was in use). Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not split.
@@ -52,8 +52,8 @@ Open (`signoff/pending` is empty; signoff-5 gave SIGNOFF PASS with the release b
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
 - Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The bench of `signoff` runs without the RTL's immediate assertions; only `make bench` checks them.
 - Own checks on the release layout (`runs/layout-8.rst`): scan flush, four-state reset and port insertion pass; the clock tree check fails on skew, 84.5 ps at SS against 80 ps, set by three write data registers of the enhanced-layer SRAM of bank 1 that are clocked 12.5 ps before any other sink, under a copy of that SRAM's request gate whose clock input lies 29 ps before any other leaf's (`runs/eco-8a.rst`); the size check fails on the starting utilization, 54.6% against 54% within 0.5 points. So `make signoff` ends with an error on that layout whatever the command's verdict. Against the skew, the ECO stage now buffers the sinks of a leaf driver that arrive more than 75 ps before the latest sink: on the release layout (eco-8a) that gave 77.4 ps at SS after the detailed route of the new net and the extraction (clock tree check PASS), but setup fell from +9.8 to +1.8 ps, because one of the clustered buffer nets of the output unit's select, rerouted by the ECO, came out 8.7 ps slower. Against the utilization, synthesis now buffers a net only past 16 loads instead of ABC's default of 10, which gives 54.0%. Layout run 9 (both changes, commit `93083ef`) read setup +26.8 ps after the tree, +7.7 ps at global route (+15.6 ps in grt-8) and +2.0 ps on the ECO stage's extraction, and its skew step took the skew from 94.3 to 66.4 ps on the placement estimate; it stopped before the ECO's detailed route finished, so neither own check has run on it. The four-state rejects target needs a final netlist and is not run in CI.
-- Setup margin after routing: the worst paths of layout run 9 after the tree and in the ECO stage, and the third worst at global route, start at a lane's `result_valid` register, which drives the output unit's lane select for about 500 operand bits through five buffers (303 ps from the clock edge to the first multiplexer gate). The ECO stage leaves a positive slack as it is (its setup swaps and sizing act below 0 ps), so the +2.0 ps of run 9 went into the ECO's detailed route with no margin for the rerouted nets, which cost 8.7 ps in eco-8a. Copies of the register, one for each group of about 40 loads, are written but not on the main line: a first probe was void, because synthesis merged the copies (`runs/layout-9.rst`).
-- Record: the synthesis bound moved the synthesized cell count by 3.1% (140,518 to 136,147), more than the record check's 2%, and `93083ef` did not renew `runs/signoff.csv`, so a sign-off of that commit would have failed its record check. The count is renewed by `signoff run --only size --record` on that commit's synthesized netlist; every other figure of the file is still signoff-5's, because no sign-off of a later layout has run.
+- Setup margin after routing: the worst paths of layout run 9 after the tree and in the ECO stage start at a lane's `result_valid` register, which drove the output unit's lane select for about 500 operand bits through five buffers (303 ps from the clock edge to the first multiplexer gate), and the ECO stage took the +2.0 ps of run 9 into its detailed route with no margin (eco-8a lost 8.7 ps there, eco-9f 15.0 ps). Commit `43eb57c` copies the register 21 times in each lane, each copy a register of its own (specification, RTL freeze); bench and mutants pass on it. In layout run 10 (`runs/layout-10.rst`) setup reads +34.7 ps after the tree (cts-9 +26.8) and +30.4 ps at global route (grt-9 +7.7), with FF hold +5.6 ps there (grt-9 -6.7). The ECO stage's setup swaps now act on paths under 15 ps before its route, and its threshold swaps after the route on paths under 5 ps; neither has yet run in a complete `make signoff`.
+- Record: the synthesis bound moved the synthesized cell count by 3.1% (140,518 to 136,147), more than the record check's 2%, and `93083ef` did not renew `runs/signoff.csv`, so a sign-off of that commit would have failed its record check. The count is renewed by `signoff run --only size --record` on that commit's synthesized netlist; every other figure of the file is still signoff-5's, because no sign-off of a later layout has run. The copies give 136,568 synthesized cells, 0.3% over the renewed count.
 - Power counts each SRAM twice, the typical view's 2.81 mW and the specification's 1.5 or 2.5 mW (22.48 and 14.0 mW, together 36.48 mW of the 63.88 mW of signoff-5), so the total is an upper estimate (integration notes, Power).
 - The planned size of about 48,000 placed cells was corrected to about 140,000 from the first synthesis and to about 155,000 from the placed count of layout run 7 (specification, Derived sizes).
 
