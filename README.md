@@ -2,7 +2,7 @@
 
 `ldm_demapper` is the joint MIMO layered-division-multiplexing demapper of a terrestrial TV demodulator, built as an ASAP7 hard macro at 995.328 MHz. For each cell of two cross-polarized streams it runs a prior-weighted sorted-enumeration sphere search over a four-level real tree (core QPSK or 16QAM superposed on enhanced 16QAM or 64QAM) in two six-slot search lanes, and sends extrinsic 8-bit LLRs for both layers. Cells and priors are held in ping-pong tiles of eight SRAM macros. Configuration comes over a 100 MHz register ring.
 
-Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `doc/release.rst`. Its layout was built by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` (the same build inputs) in an empty build folder, and `signoff` gave SIGNOFF PASS with the release bars on it (layout run 8 and signoff-5, `runs/layout-8.rst`): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met and `make signoff` ends with an error: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%. The commits after the release add a clock skew step to the ECO stage (eco-8a: 77.4 ps on the release layout after the detailed route of its new net and the extraction) and bound synthesis buffering at 16 loads (starting utilization 54.0%). One `make signoff` from a clean checkout of the commit with both, `93083ef` (layout run 9, `runs/layout-9.rst`), stopped in the ECO stage's detailed route on a pin without an access point (DRT-1231), because the stage's retry for that case found no pin name; it gives no sign-off verdict. Rerun on that run's ECO database, the router stopped on other scan enable pins in each attempt, also with the same database and thread count as the run (eco-9t), on pins of nets that no ECO edit touched; why is open. With every signal wire destroyed and the global route's guides kept, the router routed that database to no violation (eco-9f), so the ECO stage now routes every signal net afresh when the route of its repaired nets stops on DRT-1231, and ends with threshold swaps on the extraction of its routed result (commit `652cab4`; on eco-9f they took setup from -13.0 to +7.1 ps). With that commit and 21 copies of each lane's result valid register for the output unit's lane select (`43eb57c`), layout run 10, one `make signoff` from a clean checkout of `652cab4`, ended when its machine was shut down, a few minutes after its route stage's router had finished with no violation, and everything after that was lost with the build folder (`runs/layout-10.rst`), so it gives no verdict either.
+Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `doc/release.rst`. Its layout was built by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` (the same build inputs) in an empty build folder, and `signoff` gave SIGNOFF PASS with the release bars on it (layout run 8 and signoff-5, `runs/layout-8.rst`): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met and `make signoff` ends with an error: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%. The commits after the release add a clock skew step to the ECO stage, bound synthesis buffering at 16 loads, copy each lane's result valid register 21 times for the output unit's lane select (`43eb57c`), and route every signal net afresh in the ECO stage when the route of its repaired nets stops on a pin without an access point (DRT-1231, `652cab4`). The latest complete run is layout run 11 (`runs/layout-11.rst`): one `make signoff` from a clean checkout of commit `8e0fc96` (the build inputs of `652cab4`) in an empty build folder on a new machine, which ended in 4 h 59 min with nothing done by hand. `signoff` gave SIGNOFF FAIL (signoff-6): 28 checks passed, among them slack in both modes at every corner (setup +23.1 ps at SS, hold +2.8 ps at FF), electrical, routing with no marker, drc, lvs, ir, power and record, and one failed, `clocks`, on 11 of 23,134 register clock pins over the 60 ps slew limit at TT (worst 67.2 ps), all on two gated leaf nets of 19 flip-flops that the tree stage gave an ICGx4 clock gate copy. All five own checks passed on that layout (skew 71.0 ps and insertion 320.1 ps at SS, starting utilization 54.2%). That miss stands in `signoff/pending`, so the next run of the same layout would give SIGNOFF OPEN; no commit after the release is signed off.
 
 ![routed layout of the release, layout run 8 (commit ca1a3d5)](doc/layout.png)
 
@@ -27,13 +27,13 @@ Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `do
 
 ## Status
 
-Figures come from the runs in `runs/runs.rst` that each row names. The layout, sign-off and own-check figures are those of the release run: layout run 8 and signoff-5, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` in an empty build folder, with `make handoff HANDOFF_STAGE=` on its final database (`runs/layout-8.rst`). The release commit `44ca946` changes no build input of `ca1a3d5`; the later commits change the ECO stage and the synthesis script, and their figures come from runs eco-8a, 8b and layout run 9 (`runs/eco-8a.rst`, `runs/place-8b.rst`, `runs/layout-9.rst`), which has no sign-off. The release run's final DEF equals layout run 7's below its header, and its GDS differs from layout run 7's only in the dates of its records, so the picture, drawn by `make layout-picture` (flow/layout_picture.py) from layout run 7's GDS, shows the release layout: SRAMs labelled, standard-cell density in grey, M8 and M9 straps faint, pins coloured by interface; it is committed as a generated file.
+Figures come from the runs in `runs/runs.rst` that each row names. The layout, sign-off and own-check figures are those of the release run: layout run 8 and signoff-5, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` in an empty build folder, with `make handoff HANDOFF_STAGE=` on its final database (`runs/layout-8.rst`). The release commit `44ca946` changes no build input of `ca1a3d5`; the later commits change the ECO stage and the synthesis script, and their figures come from runs eco-8a, 8b and layout runs 9 to 11 (`runs/eco-8a.rst`, `runs/place-8b.rst`, `runs/layout-9.rst`, `runs/layout-10.rst`, `runs/layout-11.rst`); layout run 11, of commit `8e0fc96`, is the latest complete run and gave SIGNOFF FAIL on clock pin slew at TT alone. The release run's final DEF equals layout run 7's below its header, and its GDS differs from layout run 7's only in the dates of its records, so the picture, drawn by `make layout-picture` (flow/layout_picture.py) from layout run 7's GDS, shows the release layout: SRAMs labelled, standard-cell density in grey, M8 and M9 straps faint, pins coloured by interface; it is committed as a generated file.
 
-RTL freeze was declared at commit `def2972` (specification, RTL freeze). Four changes followed, each with its reason in that section: the core waits 48 cycles after a core reset before it reads the ring's request (the four-state reset run), the slot select register is copied per group of loads (synth-4), the slot metric registers get a clock gate with an enable from flip-flops (synth-5), and the stage-5 tests with the end-of-cell decision are mapped on their own while each slot's context gets a gate of its own (synth-6). The release run is built from this RTL.
+RTL freeze was declared at commit `def2972` (specification, RTL freeze). Five changes followed, each with its reason in that section: the core waits 48 cycles after a core reset before it reads the ring's request (the four-state reset run), the slot select register is copied per group of loads (synth-4), the slot metric registers get a clock gate with an enable from flip-flops (synth-5), and the stage-5 tests with the end-of-cell decision are mapped on their own while each slot's context gets a gate of its own (synth-6); after the release, each lane's result valid register is copied 21 times for the output unit's lane select (layout run 9, commit `43eb57c`). The release run is built from the RTL before that last change, layout runs 10 and 11 from the RTL with it.
 
 Closed:
 - Release 1.0 (`doc/release.rst`): `make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS with the release bars, 28 checks passed and nothing open in `signoff/pending` (signoff-5; its lock check gave N/A in the clone's folder, and `signoff run --only lock` passed at the same commit in the working folder); `make handoff` built every hand-off view from its final database, its own check passed, and `make check-handoff-rejects` rejected its five bad views. The integration notes (`doc/integration.rst`) give the release run's figures.
-- Run time: that `make signoff` ran uninterrupted from an empty build folder in 5 h 14 min against the 6.5 hours allowed: flow stages 4 h 11 min at 14 threads (synthesis 4, global placement 47, placement 6, repair 7, tree 14, global route 45, route 71, ECO 50, final 5 and GDS 2 minutes), sign-off 54 min and the own checks 10 min (`runs/layout-8.rst`). Low-priority probes shared the machine for its first two hours. Global placement without its timing-driven reweight takes 5 minutes instead of about 50, but leaves setup 180 ps short after repair (place-7a, `runs/place-7a.rst`), so it stays.
+- Run time: that `make signoff` ran uninterrupted from an empty build folder in 5 h 14 min against the 6.5 hours allowed: flow stages 4 h 11 min at 14 threads (synthesis 4, global placement 47, placement 6, repair 7, tree 14, global route 45, route 71, ECO 50, final 5 and GDS 2 minutes), sign-off 54 min and the own checks 10 min (`runs/layout-8.rst`). Low-priority probes shared the machine for its first two hours. Global placement without its timing-driven reweight takes 5 minutes instead of about 50, but leaves setup 180 ps short after repair (place-7a, `runs/place-7a.rst`), so it stays. Layout run 11 (`runs/layout-11.rst`, commit `8e0fc96`) took 4 h 59 min from a clean checkout on a new machine, with the ECO stage's full reroute: flow stages 4 h 18 min at 14 threads (synthesis 3, global placement 38, placement 6, repair 4, tree 12, global route 38, route 60, ECO 91, final 4 and GDS 3 minutes), then `signoff` at 12 cores and the own checks side by side in 41 minutes (its routing check 2,456 s, against 3,207 s at 8 cores in the release run).
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes (`doc/integration.rst`) and the design review table. Every serious finding (O1, O2, L1 to L5, B2) names its test or run there.
 - Bit-exact Python model and twelve vector cases; full-size RTL of every unit with `LANES = 2` and all eight SRAMs; the self-checking testbench passes all ten runs bit-exact in `signoff` (bench), with line and branch coverage of 98.7% and 98.0% and the mutant bars met (29 of 30, 18 of 20 in control logic on the RTL of this commit), checked in CI by `make mutants`. `make bench` builds the same testbench with the RTL's immediate assertions on, and CI runs it.
 - Reset from power-up: with both resets at their minimum length, the four-state run of the RTL and of its synthesized netlist ends with every control output known and the status register read over the ring at 0x0010. The RTL's immediate assertions act only after their unit has seen its reset, so runs can start from any state.
@@ -43,17 +43,17 @@ Closed:
 - The flow stops a stage whose log has not grown for 20 minutes, every setup repair has an iteration bound and prints each endpoint, every hold repair a buffer bound, and the router stops after 20 passes. Each stage writes its wall time and peak memory to `build/flow/reports/stage_usage.txt`, and the stages and the router run at 14 threads (CI at 8).
 - Clock gate enables (synth-6): the stage-5 tests are mapped for delay and each slot's context has its own gate. The placed design reads -67.8 ps before repair (place-5: -170.9 ps), setup is met after repair (+35.5 ps), after the tree (+14.7 ps, placement estimates) and at global route after its repair to a 70 ps margin (+15.6 ps), with no overflow (`runs/layout-6.rst`).
 - Lane regions: the split lane is the slots' prior fields placed beside the prior SRAMs, which follow the data; with the context gate fixed it costs no timing, and no region is set (`runs/layout-6.rst`). The route stage makes sure of 56 GB of memory and swap before it starts, adding a swap file where the machine has less (grt-2).
-- Post-route ECO as a scripted stage: threshold swaps on the extraction, then sizing, slew and hold buffers on the routed database, legalization of only those cells, an incremental global route and a detailed route of the touched nets. On route-6 it took 70.5 minutes (the router 39.5 of them) and left setup +9.8 ps, FF hold +5.0 ps and no slew pin over the limit, with no router violation (eco-6). When the router stops on a pin without an access point (DRT-1231), which it did in every attempt on layout run 9's ECO database, on pins of nets that no repair touched and not on the same pins twice, the stage destroys every signal wire, keeps the global route's guides and routes the whole block again: on that database the route finished with no violation in 91 minutes (eco-9f, `runs/layout-9.rst`). It then swaps thresholds on the extraction of its routed result, which leaves every wire (touch-9f: setup -13.0 to +7.1 ps with five swaps).
+- Post-route ECO as a scripted stage: threshold swaps on the extraction, then sizing, slew and hold buffers on the routed database, legalization of only those cells, an incremental global route and a detailed route of the touched nets. On route-6 it took 70.5 minutes (the router 39.5 of them) and left setup +9.8 ps, FF hold +5.0 ps and no slew pin over the limit, with no router violation (eco-6). When the router stops on a pin without an access point (DRT-1231), which it did in every attempt on layout run 9's ECO database, on pins of nets that no repair touched and not on the same pins twice, the stage destroys every signal wire, keeps the global route's guides and routes the whole block again: on that database the route finished with no violation in 91 minutes (eco-9f, `runs/layout-9.rst`). It then swaps thresholds on the extraction of its routed result, which leaves every wire (touch-9f: setup -13.0 to +7.1 ps with five swaps). In layout run 11 the targeted route stopped on DRT-1231 again, at the start of its first pass, on the scan enable pins of two flip-flops that no repair touched; the full reroute then routed to no violation in about 55 minutes and left setup +23.1 ps and FF hold +4.0 ps on its extraction (eco-11). Why those pins lose their access points in a targeted route is open.
 
-Open (`signoff/pending` is empty; signoff-5 gave SIGNOFF PASS with the release bars):
-- The detailed router needs about 48 GB, against the 40 GB aimed at (route-1, route-6, route-8 47.8 GB, and the ECO's route with only 120 nets to route 47.7 GB); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed (9 GB in the release run, of which at most 3.9 GB was in use). Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not split.
+Open (`signoff/pending` holds one row, the clock pin slew at TT of layout run 11; signoff-5, the release run, gave SIGNOFF PASS with the release bars):
+- The detailed router needs about 48 GB, against the 40 GB aimed at (route-1, route-6, route-8 47.8 GB, route-11 47.8 GB and the ECO's full reroute of layout run 11 47.8 GB, and the ECO's route with only 120 nets to route 47.7 GB); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed (9 GB in the release run, of which at most 3.9 GB was in use). Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not split.
 - Hold and clock before routing (layout-6, layout-7): the tree stage's hold repair stops at its 10% buffer bound with -18.8 ps at SS and -31.2 ps at FF, and the global route stage's at 1% with -3.9 ps at FF; the ECO stage meets hold after routing. In the global route stage about 800 of the 1,602 hold buffers and 10 minutes go to one scan input (`tiles.bank_memories[1].vector_memory.write_data_q[59]/SI`, -4.6 ps) that the repair cannot improve, after every other endpoint is met; a buffer at that pin, as the ECO stage places one, has not been tried there. After routing, all 83 pins over the slew limit at SS lie on four buffer nets of 18 to 91 loads (layout-7). 
 - Hand-off views: the Liberty models carry no on-chip variation (optimistic by up to 28.5 ps at SS in the release run) and one clock-to-output table for early and late timing; the FF SPEF is the SS extraction, because the rules have one corner.
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
 - Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The bench of `signoff` runs without the RTL's immediate assertions; only `make bench` checks them.
-- Own checks on the release layout (`runs/layout-8.rst`): scan flush, four-state reset and port insertion pass; the clock tree check fails on skew, 84.5 ps at SS against 80 ps, set by three write data registers of the enhanced-layer SRAM of bank 1 that are clocked 12.5 ps before any other sink, under a copy of that SRAM's request gate whose clock input lies 29 ps before any other leaf's (`runs/eco-8a.rst`); the size check fails on the starting utilization, 54.6% against 54% within 0.5 points. So `make signoff` ends with an error on that layout whatever the command's verdict. Against the skew, the ECO stage now buffers the sinks of a leaf driver that arrive more than 75 ps before the latest sink: on the release layout (eco-8a) that gave 77.4 ps at SS after the detailed route of the new net and the extraction (clock tree check PASS), but setup fell from +9.8 to +1.8 ps, because one of the clustered buffer nets of the output unit's select, rerouted by the ECO, came out 8.7 ps slower. Against the utilization, synthesis now buffers a net only past 16 loads instead of ABC's default of 10, which gives 54.0%. Layout run 9 (both changes, commit `93083ef`) read setup +26.8 ps after the tree, +7.7 ps at global route (+15.6 ps in grt-8) and +2.0 ps on the ECO stage's extraction, and its skew step took the skew from 94.3 to 66.4 ps on the placement estimate; it stopped before the ECO's detailed route finished, so neither own check has run on it. The four-state rejects target needs a final netlist and is not run in CI.
-- Setup margin after routing: the worst paths of layout run 9 after the tree and in the ECO stage start at a lane's `result_valid` register, which drove the output unit's lane select for about 500 operand bits through five buffers (303 ps from the clock edge to the first multiplexer gate), and the ECO stage took the +2.0 ps of run 9 into its detailed route with no margin (eco-8a lost 8.7 ps there, eco-9f 15.0 ps). Commit `43eb57c` copies the register 21 times in each lane, each copy a register of its own (specification, RTL freeze); bench and mutants pass on it. In layout run 10 (`runs/layout-10.rst`) setup reads +34.7 ps after the tree (cts-9 +26.8) and +30.4 ps at global route (grt-9 +7.7), with FF hold +5.6 ps there (grt-9 -6.7). The ECO stage's setup swaps now act on paths under 15 ps before its route, and its threshold swaps after the route on paths under 5 ps; neither has yet run in a complete `make signoff`.
-- Record: the synthesis bound moved the synthesized cell count by 3.1% (140,518 to 136,147), more than the record check's 2%, and `93083ef` did not renew `runs/signoff.csv`, so a sign-off of that commit would have failed its record check. The count is renewed by `signoff run --only size --record` on that commit's synthesized netlist; every other figure of the file is still signoff-5's, because no sign-off of a later layout has run. The copies give 136,568 synthesized cells, 0.3% over the renewed count.
+- Own checks: on layout run 11 all five pass (clock tree: insertion 320.1 ps and skew 71.0 ps at SS on the routed layout with its extraction; port registers within 28.5 ps of the mean; starting utilization 54.2%; scan flush; four-state reset). On the release layout (`runs/layout-8.rst`) the clock tree check failed on skew (84.5 ps) and the size check on the starting utilization (54.6%); the ECO stage's skew step and the synthesis bound at 16 loads, both in layout run 11, answer those. The four-state rejects target needs a final netlist and is not run in CI.
+- Clock pin slew at TT (`signoff/pending`): in signoff-6, 11 register clock pins exceed the 60 ps limit at TT (worst 67.2 ps), on two gated leaf nets of 19 flip-flops each driven by an ICGx4 clock gate copy. They read 83.5 and 84.9 ps at SS on the route stage's extraction, before the ECO, so the tree built them so: the tree stage sizes a leaf gate by its sink count alone (ICGx4 above 12 sinks) and no stage of the flow reads clock pin slew. A leaf gate sized by its load and a clock slew bound in the tree stage are not yet written. Setup after routing, the former open item here, is met with margin since the result valid copies: +12.9 ps on the route stage's extraction and +23.1 ps after the ECO in layout run 11.
+- Record: `runs/signoff.csv` holds signoff-5's figures with the synthesized cell count renewed for the synthesis bound (136,147); signoff-6 passed the record check (16 of 16) with 136,560 synthesized cells, and did not write its figures, because it is not signed off.
 - Power counts each SRAM twice, the typical view's 2.81 mW and the specification's 1.5 or 2.5 mW (22.48 and 14.0 mW, together 36.48 mW of the 63.88 mW of signoff-5), so the total is an upper estimate (integration notes, Power).
 - The planned size of about 48,000 placed cells was corrected to about 140,000 from the first synthesis and to about 155,000 from the placed count of layout run 7 (specification, Derived sizes).
 
