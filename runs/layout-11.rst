@@ -49,7 +49,9 @@ The failed items::
             fail slew/func/TT: 67.164 ps (at most 60), lanes[0].lane.start.prefetched[148]$_DFFE_PP_/CLK; 11 of 23134 pins over
             fail slew/shift/TT: 67.164 ps (at most 60), lanes[0].lane.start.prefetched[148]$_DFFE_PP_/CLK; 11 of 23134 pins over
 
-The 11 pins lie on two gated leaf nets of 19 flip-flops each: ``_122773__leaf_4`` (``lanes[0].lane.start.prefetched``, five pins over), driven by the clock gate copy ``_235154__leaf_4``, and ``lanes[1].lane.slot[2].gate.gated_clk_leaf_14`` (``lanes[1].lane.slot[2].state``, six pins over), driven by ``lanes[1].lane.slot[2].gate.icg_leaf_14``; both gates are ICGx4_ASAP7_75t_SL, the size that ``flow/cts_settings.tcl`` gives every leaf gate of more than 12 sinks. The same pins read 83.5 and 84.9 ps at SS on the route stage's extraction and 82.3 and 78.7 ps on the final one (67.2 and 62.8 ps at TT in signoff-6), so the ECO's full reroute did not cause the miss: the routed tree had it. No stage of the flow reads clock pin slew, and the README's own checks name clock-path slew as unchecked; the clock gate sizing by sink count alone, with no bound on the leaf's wire, is the cause. Not yet done: a leaf gate sized by its load, ICGx5 being the next size of the SL set, and a clock slew bound in the tree stage.
+The 11 pins lie on two gated leaf nets of 19 flip-flops each: ``_122773__leaf_4`` (``lanes[0].lane.start.prefetched``, five pins over), driven by the clock gate copy ``_235154__leaf_4``, and ``lanes[1].lane.slot[2].gate.gated_clk_leaf_14`` (``lanes[1].lane.slot[2].state``, six pins over), driven by ``lanes[1].lane.slot[2].gate.icg_leaf_14``; both gates are ICGx4_ASAP7_75t_SL, the size that ``flow/cts_settings.tcl`` gives every leaf gate of more than 12 sinks. The same pins read 83.5 and 84.9 ps at SS on the route stage's extraction and 82.3 and 78.7 ps on the final one (67.2 and 62.8 ps at TT in signoff-6), so the ECO's full reroute did not cause the miss: the routed tree had it. No stage of the flow reads clock pin slew, and the README's own checks name clock-path slew as unchecked; the clock gate sizing by sink count alone, with no bound on the leaf's wire, is the cause. Not yet done: leaf drivers sized by their load and a clock slew bound in the tree stage.
+
+A probe of the tree stage (cts-11p, not in the run table) gave every leaf gate of more than 12 sinks ICGx6p67DC_ASAP7_75t_SL instead of ICGx4_ASAP7_75t_SL (the same function and pins, output slew about 40% lower at 23 to 46 fF in the TT table, clock pin capacitance 6.4 fF against 2.35 fF) and ran ``flow/cts.tcl`` on this run's ``repair.odb``. On the tree before repair (``cts_tree.odb``, SS, placement estimates, the same script on both) the worst register clock pin slew went from 67.1 ps (``lanes[0].lane.slot[1].state``, an ICGx4 leaf; 742 such gates) to 61.5 ps, and the worst pins moved to other leaves (``levels.axis[0].entry[15].stored_value``, ``lanes[1].lane.slot[3].cell_data``). The routed slews of the two failing nets were about 1.25 times their estimate here (67 ps estimated, 83.5 and 84.9 ps extracted), so a bound on the estimate alone must leave that much room, and every kind of leaf driver, not only the gates, needs the load-based size. The probe was stopped in its setup repair, so it gives no skew, insertion or slack figure, and the change is not committed.
 
 The own checks on the final layout::
 

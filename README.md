@@ -52,7 +52,7 @@ Open (`signoff/pending` holds one row, the clock pin slew at TT of layout run 11
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
 - Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The bench of `signoff` runs without the RTL's immediate assertions; only `make bench` checks them.
 - Own checks: on layout run 11 all five pass (clock tree: insertion 320.1 ps and skew 71.0 ps at SS on the routed layout with its extraction; port registers within 28.5 ps of the mean; starting utilization 54.2%; scan flush; four-state reset). On the release layout (`runs/layout-8.rst`) the clock tree check failed on skew (84.5 ps) and the size check on the starting utilization (54.6%); the ECO stage's skew step and the synthesis bound at 16 loads, both in layout run 11, answer those. The four-state rejects target needs a final netlist and is not run in CI.
-- Clock pin slew at TT (`signoff/pending`): in signoff-6, 11 register clock pins exceed the 60 ps limit at TT (worst 67.2 ps), on two gated leaf nets of 19 flip-flops each driven by an ICGx4 clock gate copy. They read 83.5 and 84.9 ps at SS on the route stage's extraction, before the ECO, so the tree built them so: the tree stage sizes a leaf gate by its sink count alone (ICGx4 above 12 sinks) and no stage of the flow reads clock pin slew. A leaf gate sized by its load and a clock slew bound in the tree stage are not yet written. Setup after routing, the former open item here, is met with margin since the result valid copies: +12.9 ps on the route stage's extraction and +23.1 ps after the ECO in layout run 11.
+- Clock pin slew at TT (`signoff/pending`): in signoff-6, 11 register clock pins exceed the 60 ps limit at TT (worst 67.2 ps), on two gated leaf nets of 19 flip-flops each driven by an ICGx4 clock gate copy. They read 83.5 and 84.9 ps at SS on the route stage's extraction, before the ECO, so the tree built them so: the tree stage sizes a leaf gate by its sink count alone (ICGx4 above 12 sinks) and no stage of the flow reads clock pin slew. A probe that gave every leaf gate of more than 12 sinks an ICGx6p67DC took the worst estimated clock pin slew after the tree from 67.1 to 61.5 ps at SS, with the worst pins then on other leaves (`runs/layout-11.rst`), so every kind of leaf driver needs sizing by its load with room for the 1.25 times that routing added; that and a clock slew bound in the tree stage are not yet written. Setup after routing, the former open item here, is met with margin since the result valid copies: +12.9 ps on the route stage's extraction and +23.1 ps after the ECO in layout run 11.
 - Record: `runs/signoff.csv` holds signoff-5's figures with the synthesized cell count renewed for the synthesis bound (136,147); signoff-6 passed the record check (16 of 16) with 136,560 synthesized cells, and did not write its figures, because it is not signed off.
 - Power counts each SRAM twice, the typical view's 2.81 mW and the specification's 1.5 or 2.5 mW (22.48 and 14.0 mW, together 36.48 mW of the 63.88 mW of signoff-5), so the total is an upper estimate (integration notes, Power).
 - The planned size of about 48,000 placed cells was corrected to about 140,000 from the first synthesis and to about 155,000 from the placed count of layout run 7 (specification, Derived sizes).
