@@ -94,6 +94,11 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+source flow/clock_leaf_sizes.tcl
+size_leaf_drivers $clock_leaf_slew $clock_leaf_passes
+detailed_placement
+estimate_parasitics -placement
+leaf_slew_report "after placement" $clock_leaf_slew
 repair_clock_nets
 write_db $out_dir/cts_hooked.odb
 

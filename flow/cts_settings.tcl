@@ -12,6 +12,14 @@ set clock_leaf_span 40
 # leaf drivers by register count
 set clock_leaf_gates {6 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 1000000 ICGx4_ASAP7_75t_SL}
 set clock_leaf_buffers {6 BUFx3_ASAP7_75t_SL 12 BUFx4f_ASAP7_75t_SL 1000000 BUFx5_ASAP7_75t_SL}
+# leaf drivers then step up these ladders by load (flow/clock_leaf_sizes.tcl)
+set clock_leaf_ladders {
+  {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+  {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+}
+# bound on a register clock pin's slew at SS on placement estimates in ps, and on the sizing passes
+set clock_leaf_slew 50
+set clock_leaf_passes 6
 # SRAM clock leaves, and their distance from the macro edge in um
 set clock_sram_buffer BUFx6f_ASAP7_75t_SL
 set clock_sram_gap 2.5

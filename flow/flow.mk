@@ -56,7 +56,7 @@ repair: place
 
 cts: repair
 	flow/stage.sh cts $(FLOW_OUT)/cts.odb \
-	  "$(FLOW_OUT)/repair.odb $(FLOW_SDC) flow/cts.tcl flow/cts_settings.tcl flow/clock_gate_split.tcl flow/clock_clusters.tcl flow/reports.tcl flow/clock_reports.tcl $(flow_common)" \
+	  "$(FLOW_OUT)/repair.odb $(FLOW_SDC) flow/cts.tcl flow/cts_settings.tcl flow/clock_gate_split.tcl flow/clock_leaf_sizes.tcl flow/clock_clusters.tcl flow/reports.tcl flow/clock_reports.tcl $(flow_common)" \
 	  $(openroad_run) flow/cts.tcl
 	@cat $(FLOW_OUT)/reports/cts_summary.txt
 

@@ -47,14 +47,14 @@ Closed:
 - Lane regions: the split lane is the slots' prior fields placed beside the prior SRAMs, which follow the data; with the context gate fixed it costs no timing, and no region is set (`runs/layout-6.rst`). The route stage makes sure of 56 GB of memory and swap before it starts, adding a swap file where the machine has less (grt-2).
 - Post-route ECO as a scripted stage: threshold swaps on the extraction, then sizing, slew and hold buffers on the routed database, legalization of only those cells, an incremental global route and a detailed route of the touched nets. On route-6 it took 70.5 minutes (the router 39.5 of them) and left setup +9.8 ps, FF hold +5.0 ps and no slew pin over the limit, with no router violation (eco-6). When the router stops on a pin without an access point (DRT-1231), which it did in every attempt on layout run 9's ECO database, on pins of nets that no repair touched and not on the same pins twice, the stage destroys every signal wire, keeps the global route's guides and routes the whole block again: on that database the route finished with no violation in 91 minutes (eco-9f, `runs/layout-9.rst`). It then swaps thresholds on the extraction of its routed result, which leaves every wire (touch-9f: setup -13.0 to +7.1 ps with five swaps). In layout run 11 the targeted route stopped on DRT-1231 again, at the start of its first pass, on the scan enable pins of two flip-flops that no repair touched; the full reroute then routed to no violation in about 55 minutes and left setup +23.1 ps and FF hold +4.0 ps on its extraction (eco-11). Why those pins lose their access points in a targeted route is open.
 
-Open (`signoff/pending` holds one row, the clock pin slew at TT of layout run 11; signoff-5, the release run, gave SIGNOFF PASS with the release bars):
+Open (`signoff/pending` is empty: its one row, the clock pin slew at TT of layout run 11, was taken out with the leaf driver sizing below, which layout run 12 is to judge; signoff-5, the release run, gave SIGNOFF PASS with the release bars):
 - The detailed router needs about 48 GB, against the 40 GB aimed at (route-1, route-6, route-8 47.8 GB, route-11 47.8 GB and the ECO's full reroute of layout run 11 47.8 GB, and the ECO's route with only 120 nets to route 47.7 GB); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed (9 GB in the release run, of which at most 3.9 GB was in use). Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not split.
 - Hold and clock before routing (layout-6, layout-7): the tree stage's hold repair stops at its 10% buffer bound with -18.8 ps at SS and -31.2 ps at FF, and the global route stage's at 1% with -3.9 ps at FF; the ECO stage meets hold after routing. In the global route stage about 800 of the 1,602 hold buffers and 10 minutes go to one scan input (`tiles.bank_memories[1].vector_memory.write_data_q[59]/SI`, -4.6 ps) that the repair cannot improve, after every other endpoint is met; a buffer at that pin, as the ECO stage places one, has not been tried there. After routing, all 83 pins over the slew limit at SS lie on four buffer nets of 18 to 91 loads (layout-7). 
 - Hand-off views: the Liberty models carry no on-chip variation (optimistic by up to 28.5 ps at SS in the release run) and one clock-to-output table for early and late timing; the FF SPEF is the SS extraction, because the rules have one corner.
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
 - Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The bench of `signoff` runs without the RTL's immediate assertions; only `make bench` checks them.
 - Own checks: on layout run 11 all five pass (clock tree: insertion 320.1 ps and skew 71.0 ps at SS on the routed layout with its extraction; port registers within 28.5 ps of the mean; starting utilization 54.2%; scan flush; four-state reset). On the release layout (`runs/layout-8.rst`) the clock tree check failed on skew (84.5 ps) and the size check on the starting utilization (54.6%); the ECO stage's skew step and the synthesis bound at 16 loads, both in layout run 11, answer those. The four-state rejects target needs a final netlist and is not run in CI.
-- Clock pin slew at TT (`signoff/pending`): in signoff-6, 11 register clock pins exceed the 60 ps limit at TT (worst 67.2 ps), on two gated leaf nets of 19 flip-flops each driven by an ICGx4 clock gate copy. They read 83.5 and 84.9 ps at SS on the route stage's extraction, before the ECO, so the tree built them so: the tree stage sizes a leaf gate by its sink count alone (ICGx4 above 12 sinks) and no stage of the flow reads clock pin slew. A probe that gave every leaf gate of more than 12 sinks an ICGx6p67DC took the worst estimated clock pin slew after the tree from 67.1 to 61.5 ps at SS, with the worst pins then on other leaves (`runs/layout-11.rst`), so every kind of leaf driver needs sizing by its load with room for the 1.25 times that routing added; that and a clock slew bound in the tree stage are not yet written. Setup after routing, the former open item here, is met with margin since the result valid copies: +12.9 ps on the route stage's extraction and +23.1 ps after the ECO in layout run 11.
+- Clock pin slew at TT: in signoff-6, 11 register clock pins exceeded the 60 ps limit at TT (worst 67.2 ps), on two gated leaf nets of 19 flip-flops each driven by an ICGx4 clock gate copy; they read 83.5 and 84.9 ps at SS on the route stage's extraction, before the ECO, so the tree built them so (`runs/layout-11.rst`). The tree stage now sizes every leaf driver by its load (`flow/clock_leaf_sizes.tcl`): a gate copy or leaf buffer whose registers see more than 50 ps of clock pin slew at SS on placement estimates steps up its ladder (ICGx2 to ICGx8DC, BUFx3 to BUFx12f) one size a pass. The bound leaves room for the 1.27 times that routing added to the worst pins in layout run 11 and for the TT to SS ratio of about 0.8. On layout run 11's repair database (probe cts-12p) it stepped up 420 sizes on 393 leaf drivers in three passes and took the worst estimated clock pin slew from 67.1 to 50.5 ps after legalization; layout run 12 is to show the routed figure. Setup after routing, the former open item here, is met with margin since the result valid copies: +12.9 ps on the route stage's extraction and +23.1 ps after the ECO in layout run 11.
 - Record: `runs/signoff.csv` holds signoff-5's figures with the synthesized cell count renewed for the synthesis bound (136,147); signoff-6 passed the record check (16 of 16) with 136,560 synthesized cells, and did not write its figures, because it is not signed off.
 - Power counts each SRAM twice, the typical view's 2.81 mW and the specification's 1.5 or 2.5 mW (22.48 and 14.0 mW, together 36.48 mW of the 63.88 mW of signoff-5), so the total is an upper estimate (integration notes, Power).
 - The planned size of about 48,000 placed cells was corrected to about 140,000 from the first synthesis and to about 155,000 from the placed count of layout run 7 (specification, Derived sizes).
