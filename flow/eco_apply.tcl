@@ -74,6 +74,13 @@ set eco_slew_group 16
 set eco_slew_buffer BUFx4f_ASAP7_75t_SL
 set slew_buffers [eco_slew_buffers $eco_slew_group $eco_slew_buffer 3]
 eco_refresh_parasitics $out_dir/eco.spef $routed
+# The ECO's route can push a net of many loads over the limit (flow/eco_procs.tcl,
+# eco_slew_near_buffers). The limit is the libraries' default max transition, the command's.
+set eco_slew_limit 320.0
+set eco_slew_near_margin 10
+set added_nets [eco_cell_nets [dict get [eco_compare $routed] added]]
+incr slew_buffers [eco_slew_near_buffers $eco_slew_group $eco_slew_buffer $eco_slew_limit $eco_slew_near_margin $added_nets $slew_buffers]
+eco_refresh_parasitics $out_dir/eco.spef $routed
 lappend lines [eco_timing_line slew]
 puts [lindex $lines end]
 

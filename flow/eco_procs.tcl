@@ -364,6 +364,80 @@ proc eco_split_loads {loads size} {
     [eco_split_loads [lrange $sorted $half end] $size]]
 }
 
+# a buffer for every group of at most size loads of a net, at the centre of its group; the buffers are
+# numbered after first, and the count is returned
+proc eco_split_net {net group_size buffer first} {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend loads [list $pin [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  if {[llength $loads] < 2} { return 0 }
+  set count 0
+  foreach group [eco_split_loads $loads $group_size] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    incr count
+    set index [expr {$first + $count}]
+    insert_buffer -buffer_cell $buffer -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  }
+  return $count
+}
+
+# Nets of more than size loads that the routed slew may push over the limit: those of cells that
+# the ECO added, timed on a placement estimate until routed, and those whose worst load pin reads
+# over limit less margin percent at SS or FF. Each gets a buffer for every group of its loads.
+# Layout run 12: net25329, 54 loads behind a BUFx24 that the ECO's repair_design added, passed on
+# its estimate and read 325.7 ps at FF after the ECO's route; eco-9f: a net of 55 loads under the
+# limit before the ECO's route read 323.5 ps at FF after it.
+proc eco_slew_near_buffers {group_size buffer limit margin added first} {
+  set block [ord::get_db_block]
+  set bound [expr {$limit * (1.0 - $margin / 100.0)}]
+  set picked [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    # clock nets, such as the skew buffers' nets, are left to the tree: every register, clock gate and
+    # SRAM clock pin is named CLK or clk
+    set loads {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      lappend loads $iterm
+      if {[[$iterm getMTerm] getName] in {CLK clk}} { set clocked 1 }
+    }
+    if {$clocked || [llength $loads] <= $group_size} { continue }
+    set name [$net getName]
+    set pins {}
+    foreach iterm $loads {
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL" || $pin eq ""} { error "no timing pin for [$iterm getName]" }
+      lappend pins $pin
+    }
+    if {[dict exists $added $name]} {
+      dict set picked $name [list added [lindex $pins 0]]
+      continue
+    }
+    foreach pin $pins {
+      if {[get_property $pin slew_max] > $bound} {
+        dict set picked $name [list near $pin]
+        break
+      }
+    }
+  }
+  set total 0
+  set kinds [dict create added 0 near 0]
+  dict for {name entry} $picked {
+    lassign $entry kind pin
+    dict incr kinds $kind
+    incr total [eco_split_net [get_nets -of_objects $pin] $group_size $buffer [expr {$first + $total}]]
+  }
+  puts [format "eco slew near the limit: %d nets of more than %d loads added by the ECO, %d within %.0f%% of %.0f ps, %d buffers" \
+    [dict get $kinds added] $group_size [dict get $kinds near] $margin $limit $total]
+  return $total
+}
+
 # slew: a buffer for every group of loads of a net that still has a pin over the limit, placed at
 # the group's centre, in rounds
 proc eco_slew_buffers {group_size buffer rounds} {
@@ -382,21 +456,9 @@ proc eco_slew_buffers {group_size buffer rounds} {
     if {[dict size $nets] == 0} { break }
     set inserted 0
     dict for {name net} $nets {
-      set loads {}
-      foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-        lappend loads [list $pin [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      }
-      if {[llength $loads] < 2} { continue }
-      foreach group [eco_split_loads $loads $group_size] {
-        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-        incr total
-        insert_buffer -buffer_cell $buffer -load_pins [lmap load $group {lindex $load 0}] \
-          -location [list $x $y] -buffer_name eco_slew_$total -net_name eco_slew_net_$total
-        incr inserted
-      }
+      set count [eco_split_net $net $group_size $buffer $total]
+      incr total $count
+      incr inserted $count
     }
     puts [format "eco slew buffers round %d: %d nets with a pin over the limit, %d buffers, pins over the limit after %d at SS and %d at FF" \
       $round [dict size $nets] $inserted [llength [eco_slew_pins ss]] [llength [eco_slew_pins ff]]]
