@@ -2,7 +2,7 @@
 
 `ldm_demapper` is the joint MIMO layered-division-multiplexing demapper of a terrestrial TV demodulator, built as an ASAP7 hard macro at 995.328 MHz. For each cell of two cross-polarized streams it runs a prior-weighted sorted-enumeration sphere search over a four-level real tree (core QPSK or 16QAM superposed on enhanced 16QAM or 64QAM) in two six-slot search lanes, and sends extrinsic 8-bit LLRs for both layers. Cells and priors are held in ping-pong tiles of eight SRAM macros. Configuration comes over a 100 MHz register ring.
 
-Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `doc/release.rst`. Its layout was built by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` (the same build inputs) in an empty build folder, and `signoff` gave SIGNOFF PASS with the release bars on it (layout run 8 and signoff-5, `runs/layout-8.rst`): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met and `make signoff` ends with an error: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%. The commits after the release add a clock skew step to the ECO stage, bound synthesis buffering at 16 loads, copy each lane's result valid register 21 times for the output unit's lane select (`43eb57c`), and route every signal net afresh in the ECO stage when the route of its repaired nets stops on a pin without an access point (DRT-1231, `652cab4`). The latest complete run is layout run 11 (`runs/layout-11.rst`): one `make signoff` from a clean checkout of commit `8e0fc96` (the build inputs of `652cab4`) in an empty build folder on a new machine, which ended in 4 h 59 min with nothing done by hand. `signoff` gave SIGNOFF FAIL (signoff-6): 28 checks passed, among them slack in both modes at every corner (setup +23.1 ps at SS, hold +2.8 ps at FF), electrical, routing with no marker, drc, lvs, ir, power and record, and one failed, `clocks`, on 11 of 23,134 register clock pins over the 60 ps slew limit at TT (worst 67.2 ps), all on two gated leaf nets of 19 flip-flops that the tree stage gave an ICGx4 clock gate copy. All five own checks passed on that layout (skew 71.0 ps and insertion 320.1 ps at SS, starting utilization 54.2%). That miss stands in `signoff/pending`, so the next run of the same layout would give SIGNOFF OPEN; no commit after the release is signed off.
+Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `doc/release.rst`. Its layout was built by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` (the same build inputs) in an empty build folder, and `signoff` gave SIGNOFF PASS with the release bars on it (layout run 8 and signoff-5, `runs/layout-8.rst`): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met and `make signoff` ends with an error: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%. The commits after the release add a clock skew step to the ECO stage, bound synthesis buffering at 16 loads, copy each lane's result valid register 21 times for the output unit's lane select (`43eb57c`), and route every signal net afresh in the ECO stage when the route of its repaired nets stops on a pin without an access point (DRT-1231, `652cab4`). The latest complete run is layout run 12 (`runs/layout-12.rst`): one `make signoff` from a clean checkout of commit `a40c856`, which sizes every leaf clock driver by its load, in an empty build folder, which ended in 4 h 05 min with nothing done by hand. `signoff` gave SIGNOFF FAIL (signoff-7): 28 checks passed, among them `clocks` (worst register clock pin slew at TT 51.6 ps against 67.2 ps in layout run 11), slack in both modes at every corner (setup +29.0 ps at SS, hold +5.1 ps at FF), routing with no marker, drc, lvs, ir, power and record, and one failed, `electrical`, on 9 pins of one net of 54 loads over the 320 ps slew limit at FF (worst 324.8 ps), a net that the ECO stage's slew repair made and timed on a placement estimate. All five own checks passed on that layout (skew 75.0 ps and insertion 314.5 ps at SS, starting utilization 54.2%). Commit `8b65b2c` makes the ECO stage split such nets; `signoff/pending` is empty, and no commit after the release is signed off.
 
 ![routed layout of the release, layout run 8 (commit ca1a3d5)](doc/layout.png)
 
@@ -29,13 +29,13 @@ Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `do
 
 ## Status
 
-Figures come from the runs in `runs/runs.rst` that each row names. The layout, sign-off and own-check figures are those of the release run: layout run 8 and signoff-5, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` in an empty build folder, with `make handoff HANDOFF_STAGE=` on its final database (`runs/layout-8.rst`). The release commit `44ca946` changes no build input of `ca1a3d5`; the later commits change the ECO stage and the synthesis script, and their figures come from runs eco-8a, 8b and layout runs 9 to 11 (`runs/eco-8a.rst`, `runs/place-8b.rst`, `runs/layout-9.rst`, `runs/layout-10.rst`, `runs/layout-11.rst`); layout run 11, of commit `8e0fc96`, is the latest complete run and gave SIGNOFF FAIL on clock pin slew at TT alone. The release run's final DEF equals layout run 7's below its header, and its GDS differs from layout run 7's only in the dates of its records, so the picture, drawn by `make layout-picture` (flow/layout_picture.py) from layout run 7's GDS, shows the release layout: SRAMs labelled, standard-cell density in grey, M8 and M9 straps faint, pins coloured by interface; it is committed as a generated file.
+Figures come from the runs in `runs/runs.rst` that each row names. The layout, sign-off and own-check figures are those of the release run: layout run 8 and signoff-5, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` in an empty build folder, with `make handoff HANDOFF_STAGE=` on its final database (`runs/layout-8.rst`). The release commit `44ca946` changes no build input of `ca1a3d5`; the later commits change the ECO stage and the synthesis script, and their figures come from runs eco-8a, 8b and layout runs 9 to 12 (`runs/eco-8a.rst`, `runs/place-8b.rst`, `runs/layout-9.rst`, `runs/layout-10.rst`, `runs/layout-11.rst`, `runs/layout-12.rst`); layout run 12, of commit `a40c856`, is the latest complete run and gave SIGNOFF FAIL on the slew of one net at FF alone (`runs/layout-12.rst`). The release run's final DEF equals layout run 7's below its header, and its GDS differs from layout run 7's only in the dates of its records, so the picture, drawn by `make layout-picture` (flow/layout_picture.py) from layout run 7's GDS, shows the release layout: SRAMs labelled, standard-cell density in grey, M8 and M9 straps faint, pins coloured by interface; it is committed as a generated file.
 
 RTL freeze was declared at commit `def2972` (specification, RTL freeze). Five changes followed, each with its reason in that section: the core waits 48 cycles after a core reset before it reads the ring's request (the four-state reset run), the slot select register is copied per group of loads (synth-4), the slot metric registers get a clock gate with an enable from flip-flops (synth-5), and the stage-5 tests with the end-of-cell decision are mapped on their own while each slot's context gets a gate of its own (synth-6); after the release, each lane's result valid register is copied 21 times for the output unit's lane select (layout run 9, commit `43eb57c`). The release run is built from the RTL before that last change, layout runs 10 and 11 from the RTL with it.
 
 Closed:
 - Release 1.0 (`doc/release.rst`): `make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS with the release bars, 28 checks passed and nothing open in `signoff/pending` (signoff-5; its lock check gave N/A in the clone's folder, and `signoff run --only lock` passed at the same commit in the working folder); `make handoff` built every hand-off view from its final database, its own check passed, and `make check-handoff-rejects` rejected its five bad views. The integration notes (`doc/integration.rst`) give the release run's figures.
-- Run time: that `make signoff` ran uninterrupted from an empty build folder in 5 h 14 min against the 6.5 hours allowed: flow stages 4 h 11 min at 14 threads (synthesis 4, global placement 47, placement 6, repair 7, tree 14, global route 45, route 71, ECO 50, final 5 and GDS 2 minutes), sign-off 54 min and the own checks 10 min (`runs/layout-8.rst`). Low-priority probes shared the machine for its first two hours. Global placement without its timing-driven reweight takes 5 minutes instead of about 50, but leaves setup 180 ps short after repair (place-7a, `runs/place-7a.rst`), so it stays. Layout run 11 (`runs/layout-11.rst`, commit `8e0fc96`) took 4 h 59 min from a clean checkout on a new machine, with the ECO stage's full reroute: flow stages 4 h 18 min at 14 threads (synthesis 3, global placement 38, placement 6, repair 4, tree 12, global route 38, route 60, ECO 91, final 4 and GDS 3 minutes), then `signoff` at 12 cores and the own checks side by side in 41 minutes (its routing check 2,456 s, against 3,207 s at 8 cores in the release run).
+- Run time: that `make signoff` ran uninterrupted from an empty build folder in 5 h 14 min against the 6.5 hours allowed: flow stages 4 h 11 min at 14 threads (synthesis 4, global placement 47, placement 6, repair 7, tree 14, global route 45, route 71, ECO 50, final 5 and GDS 2 minutes), sign-off 54 min and the own checks 10 min (`runs/layout-8.rst`). Low-priority probes shared the machine for its first two hours. Global placement without its timing-driven reweight takes 5 minutes instead of about 50, but leaves setup 180 ps short after repair (place-7a, `runs/place-7a.rst`), so it stays. Layout run 11 (`runs/layout-11.rst`, commit `8e0fc96`) took 4 h 59 min from a clean checkout on a new machine, with the ECO stage's full reroute: flow stages 4 h 18 min at 14 threads (synthesis 3, global placement 38, placement 6, repair 4, tree 12, global route 38, route 60, ECO 91, final 4 and GDS 3 minutes), then `signoff` at 12 cores and the own checks side by side in 41 minutes (its routing check 2,456 s, against 3,207 s at 8 cores in the release run). Layout run 12 (`runs/layout-12.rst`, commit `a40c856`) took 4 h 05 min from a clean checkout, its ECO route of the touched nets having routed at the first attempt: flow stages 3 h 23 min (global placement 37, tree 11, global route 36, route 58, ECO 46 minutes), then `signoff` and the own checks in 42 minutes.
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes (`doc/integration.rst`) and the design review table. Every serious finding (O1, O2, L1 to L5, B2) names its test or run there.
 - Bit-exact Python model and twelve vector cases; full-size RTL of every unit with `LANES = 2` and all eight SRAMs; the self-checking testbench passes all ten runs bit-exact in `signoff` (bench), with line and branch coverage of 98.7% and 98.0% and the mutant bars met (29 of 30, 18 of 20 in control logic on the RTL of this commit), checked in CI by `make mutants`. `make bench` builds the same testbench with the RTL's immediate assertions on, and CI runs it.
 - Reset from power-up: with both resets at their minimum length, the four-state run of the RTL and of its synthesized netlist ends with every control output known and the status register read over the ring at 0x0010. The RTL's immediate assertions act only after their unit has seen its reset, so runs can start from any state.
@@ -45,16 +45,17 @@ Closed:
 - The flow stops a stage whose log has not grown for 20 minutes, every setup repair has an iteration bound and prints each endpoint, every hold repair a buffer bound, and the router stops after 20 passes. Each stage writes its wall time and peak memory to `build/flow/reports/stage_usage.txt`, and the stages and the router run at 14 threads (CI at 8).
 - Clock gate enables (synth-6): the stage-5 tests are mapped for delay and each slot's context has its own gate. The placed design reads -67.8 ps before repair (place-5: -170.9 ps), setup is met after repair (+35.5 ps), after the tree (+14.7 ps, placement estimates) and at global route after its repair to a 70 ps margin (+15.6 ps), with no overflow (`runs/layout-6.rst`).
 - Lane regions: the split lane is the slots' prior fields placed beside the prior SRAMs, which follow the data; with the context gate fixed it costs no timing, and no region is set (`runs/layout-6.rst`). The route stage makes sure of 56 GB of memory and swap before it starts, adding a swap file where the machine has less (grt-2).
-- Post-route ECO as a scripted stage: threshold swaps on the extraction, then sizing, slew and hold buffers on the routed database, legalization of only those cells, an incremental global route and a detailed route of the touched nets. On route-6 it took 70.5 minutes (the router 39.5 of them) and left setup +9.8 ps, FF hold +5.0 ps and no slew pin over the limit, with no router violation (eco-6). When the router stops on a pin without an access point (DRT-1231), which it did in every attempt on layout run 9's ECO database, on pins of nets that no repair touched and not on the same pins twice, the stage destroys every signal wire, keeps the global route's guides and routes the whole block again: on that database the route finished with no violation in 91 minutes (eco-9f, `runs/layout-9.rst`). It then swaps thresholds on the extraction of its routed result, which leaves every wire (touch-9f: setup -13.0 to +7.1 ps with five swaps). In layout run 11 the targeted route stopped on DRT-1231 again, at the start of its first pass, on the scan enable pins of two flip-flops that no repair touched; the full reroute then routed to no violation in about 55 minutes and left setup +23.1 ps and FF hold +4.0 ps on its extraction (eco-11). Why those pins lose their access points in a targeted route is open.
+- Clock pin slew at TT: layout run 11 had 11 register clock pins over the 60 ps limit at TT (worst 67.2 ps, signoff-6) on two leaf nets whose gate copies the tree stage had sized by their sink count alone. The tree stage now sizes every leaf driver by its load (`flow/clock_leaf_sizes.tcl`): a gate copy or leaf buffer whose registers see more than 50 ps of clock pin slew at SS on placement estimates steps up its ladder (ICGx2 to ICGx8DC, BUFx3 to BUFx12f) one size a pass, a bound that leaves room for the 1.27 times that routing added to the worst pins of layout run 11. In layout run 12 it made 420 size steps on 393 leaf drivers in three passes (worst estimate 67.1 to 50.5 ps), and `signoff` read the worst register clock pin at TT as 51.56 ps, `clocks` passing 16 of 16 (signoff-7, `runs/layout-12.rst`).
+- Post-route ECO as a scripted stage: threshold swaps on the extraction, then sizing, slew and hold buffers on the routed database, legalization of only those cells, an incremental global route and a detailed route of the touched nets. On route-6 it took 70.5 minutes (the router 39.5 of them) and left setup +9.8 ps, FF hold +5.0 ps and no slew pin over the limit, with no router violation (eco-6). When the router stops on a pin without an access point (DRT-1231), which it did in every attempt on layout run 9's ECO database, on pins of nets that no repair touched and not on the same pins twice, the stage destroys every signal wire, keeps the global route's guides and routes the whole block again: on that database the route finished with no violation in 91 minutes (eco-9f, `runs/layout-9.rst`). It then swaps thresholds on the extraction of its routed result, which leaves every wire (touch-9f: setup -13.0 to +7.1 ps with five swaps). In layout run 11 the targeted route stopped on DRT-1231 again, at the start of its first pass, on the scan enable pins of two flip-flops that no repair touched; the full reroute then routed to no violation in about 55 minutes and left setup +23.1 ps and FF hold +4.0 ps on its extraction (eco-11). In layout run 12 the targeted route of 736 nets routed at the first attempt (about 25 minutes, eco-12). Why those pins lose their access points in some targeted routes is open.
 
-Open (`signoff/pending` is empty: its one row, the clock pin slew at TT of layout run 11, was taken out with the leaf driver sizing below, which layout run 12 is to judge; signoff-5, the release run, gave SIGNOFF PASS with the release bars):
-- The detailed router needs about 48 GB, against the 40 GB aimed at (route-1, route-6, route-8 47.8 GB, route-11 47.8 GB and the ECO's full reroute of layout run 11 47.8 GB, and the ECO's route with only 120 nets to route 47.7 GB); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed (9 GB in the release run, of which at most 3.9 GB was in use). Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not split.
+Open (`signoff/pending` is empty; signoff-7, of layout run 12, failed on `electrical` alone; signoff-5, the release run, gave SIGNOFF PASS with the release bars):
+- The detailed router needs about 48 GB, against the 40 GB aimed at (route-1, route-6, route-8 47.8 GB, route-11 47.8 GB, the ECO's full reroute of layout run 11 47.8 GB, route-12 47.8 GB and the ECO's route of 736 nets in layout run 12 47.7 GB, and the ECO's route with only 120 nets to route 47.7 GB); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed (9 GB in the release run, of which at most 3.9 GB was in use). Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not split.
 - Hold and clock before routing (layout-6, layout-7): the tree stage's hold repair stops at its 10% buffer bound with -18.8 ps at SS and -31.2 ps at FF, and the global route stage's at 1% with -3.9 ps at FF; the ECO stage meets hold after routing. In the global route stage about 800 of the 1,602 hold buffers and 10 minutes go to one scan input (`tiles.bank_memories[1].vector_memory.write_data_q[59]/SI`, -4.6 ps) that the repair cannot improve, after every other endpoint is met; a buffer at that pin, as the ECO stage places one, has not been tried there. After routing, all 83 pins over the slew limit at SS lie on four buffer nets of 18 to 91 loads (layout-7). 
 - Hand-off views: the Liberty models carry no on-chip variation (optimistic by up to 28.5 ps at SS in the release run) and one clock-to-output table for early and late timing; the FF SPEF is the SS extraction, because the rules have one corner.
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
 - Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The bench of `signoff` runs without the RTL's immediate assertions; only `make bench` checks them.
-- Own checks: on layout run 11 all five pass (clock tree: insertion 320.1 ps and skew 71.0 ps at SS on the routed layout with its extraction; port registers within 28.5 ps of the mean; starting utilization 54.2%; scan flush; four-state reset). On the release layout (`runs/layout-8.rst`) the clock tree check failed on skew (84.5 ps) and the size check on the starting utilization (54.6%); the ECO stage's skew step and the synthesis bound at 16 loads, both in layout run 11, answer those. The four-state rejects target needs a final netlist and is not run in CI.
-- Clock pin slew at TT: in signoff-6, 11 register clock pins exceeded the 60 ps limit at TT (worst 67.2 ps), on two gated leaf nets of 19 flip-flops each driven by an ICGx4 clock gate copy; they read 83.5 and 84.9 ps at SS on the route stage's extraction, before the ECO, so the tree built them so (`runs/layout-11.rst`). The tree stage now sizes every leaf driver by its load (`flow/clock_leaf_sizes.tcl`): a gate copy or leaf buffer whose registers see more than 50 ps of clock pin slew at SS on placement estimates steps up its ladder (ICGx2 to ICGx8DC, BUFx3 to BUFx12f) one size a pass. The bound leaves room for the 1.27 times that routing added to the worst pins in layout run 11 and for the TT to SS ratio of about 0.8. On layout run 11's repair database (probe cts-12p) it stepped up 420 sizes on 393 leaf drivers in three passes and took the worst estimated clock pin slew from 67.1 to 50.5 ps after legalization; layout run 12 is to show the routed figure. Setup after routing, the former open item here, is met with margin since the result valid copies: +12.9 ps on the route stage's extraction and +23.1 ps after the ECO in layout run 11.
+- Own checks: on layout run 12 all five pass (clock tree: insertion 314.5 ps and skew 75.0 ps at SS on the routed layout with its extraction; port registers within 27.5 ps of the mean; starting utilization 54.2%; scan flush; four-state reset), as on layout run 11 (320.1 ps, 71.0 ps). On the release layout (`runs/layout-8.rst`) the clock tree check failed on skew (84.5 ps) and the size check on the starting utilization (54.6%); the ECO stage's skew step and the synthesis bound at 16 loads, both in layout run 11, answer those. The four-state rejects target needs a final netlist and is not run in CI.
+- Electrical, slew at FF (signoff-7): 9 pins over the 320 ps limit at FF (worst 324.8 ps; 299.9 ps at SS, 307.6 ps at TT), all on `net25329`, 54 loads behind a BUFx24 that the ECO stage's `repair_design` added and timed on a placement estimate; after the ECO's route only threshold swaps remain, and one did not suffice (`runs/layout-12.rst`). Commit `8b65b2c` makes the ECO stage split every net of more than 16 loads that its own cells drive or load, and every such net within 10% of the limit at SS or FF, into groups of at most 16 behind a buffer each, before its route; on layout run 12's final database that picked this net and two others (297.4 and 290.8 ps) and inserted 15 buffers. No layout of that commit has been signed off yet. Setup after routing, a former open item, is met with margin since the result valid copies: +27.1 ps on the route stage's extraction and +29.0 ps after the ECO in layout run 12.
 - Record: `runs/signoff.csv` holds signoff-5's figures with the synthesized cell count renewed for the synthesis bound (136,147); signoff-6 passed the record check (16 of 16) with 136,560 synthesized cells, and did not write its figures, because it is not signed off.
 - Power counts each SRAM twice, the typical view's 2.81 mW and the specification's 1.5 or 2.5 mW (22.48 and 14.0 mW, together 36.48 mW of the 63.88 mW of signoff-5), so the total is an upper estimate (integration notes, Power).
 - The planned size of about 48,000 placed cells was corrected to about 140,000 from the first synthesis and to about 155,000 from the placed count of layout run 7 (specification, Derived sizes).
