@@ -6,7 +6,7 @@ Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `do
 
 ![routed layout of the release, layout run 8 (commit ca1a3d5)](doc/layout.png)
 
-`doc/layout-11.png` is the same picture of layout run 11 (commit `8e0fc96`, SIGNOFF FAIL on clock pin slew at TT), drawn by `make layout-picture` (`flow/layout_picture.py`) from that run's GDS and committed as a generated file.
+`doc/layout-11.png` and `doc/layout-12.png` are the same picture of layout run 11 (commit `8e0fc96`, SIGNOFF FAIL on clock pin slew at TT) and of layout run 12 (commit `a40c856`, SIGNOFF FAIL on one net's slew at FF), each drawn by `make layout-picture` (`flow/layout_picture.py`) from that run's GDS and committed as a generated file.
 
 ## Targets and results
 
