@@ -75,7 +75,7 @@ The ECO stage of 8b65b2c on this run's route database (eco-12b, signoff-8)
 
 Run eco-12b is ``make signoff`` of a clone of commit 8b65b2c whose build folder is a copy of this run's (``build/flow`` after the GDS stage), started at 18:24 UTC: every stage through the route stage read as up to date by the content of its inputs, which 8b65b2c does not change, and the ECO, final and GDS stages and sign-off ran again. It is not a run from a clean checkout. Its ECO stage repeated eco-12 up to the slew step, where ``eco_slew_near_buffers`` split 162 nets of more than 16 loads that the ECO's cells drive or load and 2 nets within 10% of the limit (516 buffers; on placement estimates for the new nets setup read +36.3 ps against +27.1 ps before). The stage added 893 cells and left 1,254 nets to route; the targeted route routed at the first attempt (passes of 8,109, 605, 423, 6 and 0 violations, 22 min 09 s, peak 47,746 MB), and its extraction read setup +23.6 ps, hold +19.2 ps at SS and +5.0 ps at FF, and no pin over the slew limit at SS or FF. The ECO stage took 3,135 s in all.
 
-The final and GDS stages took 234 s and 145 s. ``signoff run signoff/ldm_demapper.toml -j 12`` (signoff-8) and the own checks started at 19:22 UTC on that layout; their result is given below when it is known.
+The final and GDS stages took 234 s and 145 s. ``signoff run signoff/ldm_demapper.toml -j 12`` (signoff-8) and the own checks started at 19:22 UTC on that layout; their result: SIGNOFF PASS, 29 checks passed, nothing pending, and all five own checks passed, so make signoff ended with status 0 (setup +23.6 ps at SS, hold +5.0 ps at FF and +21.1 ps at SS, no pin over any slew limit, worst register clock pin slew at TT 51.6 ps, routing check with no marker, IR drop 1.18%, power 64.3 mW, cell area 21,998 um2; own checks: insertion 315.3 ps and skew 75.6 ps at SS, port registers within 27.5 ps of the mean, starting utilization 54.2%, SLVT 12.1%). The run's ``make signoff`` ended at 20:01:10 UTC.
 
 Stage times and memory
 ----------------------
