@@ -32,7 +32,7 @@ case failing case                                               severity fix    
 ==== ========================================================== ======== ============================================================== ==========================================
 L1   A ring reset alone puts toggle handshakes out of step, and  serious  Four-phase level handshake. The committed set holds still       ``test=ring_reset`` (a ring reset in each
      the core later copies the ring's reset values.                      while request or acknowledge is high, and the core keeps a      ring cycle of a commit)
-                                                                         copy only if the request is still high four cycles later.
+                                                                         copy only if the request is still high 48 core cycles later.
 L2   After a core reset the reload crosses with no handshake    serious  The core signals "not configured" on a level and the ring      ``test=core_reset``
      and mixes configurations.                                           raises the request again with its committed set.
 L3   Priors that run ahead of their cells are filed into the     serious  Prior beat k is accepted only after cell k of its tile. After   ``test=partial``, ``test=core_reset``

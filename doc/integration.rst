@@ -54,7 +54,7 @@ The skew misses the specification's 80 ps at SS. Three write data registers of t
 Resets
 ------
 
-Both reset pins are asynchronous and active low. Each is synchronized on assertion and release by a three-stage synchronizer on the clock of its domain, because no flip-flop has an asynchronous reset. Both clocks must therefore run while a reset is applied.
+Both reset pins are asynchronous and active low. Each is synchronized on assertion and release by a three-stage synchronizer on the clock of its domain, because no flip-flop has an asynchronous reset. Both clocks must therefore run while a reset is applied. Outside a reset either clock may stop, and the configuration handshake resumes when it runs again.
 
 ================ ===================================== =====================================================================
 reset            minimum length                        seen at the ports
@@ -72,7 +72,7 @@ After a core reset the core side of the handshake ignores the ring's request for
 Configuration ring
 ------------------
 
-The block is one node of the register ring of the chip, at node address ``0x2a``. It takes 16-bit words on ``ring_in_valid`` and ``ring_in_data`` from the previous node and forwards every valid word on ``ring_out_valid`` and ``ring_out_data`` one ``ring_clk`` cycle later. A frame is a header word and a data word. Frames for other nodes pass unchanged, a write to this node takes the data word, and a read replaces it with the register's value. The frame format and the register map are in the LDM demapper interface, Register ring. Ring ports have 5 ns outside the block in each direction, counted from the mean ``ring_clk`` arrival.
+The block is one node of the register ring of the chip, at node address ``0x2a``. It takes 16-bit words on ``ring_in_valid`` and ``ring_in_data`` from the previous node and forwards every valid word on ``ring_out_valid`` and ``ring_out_data`` one ``ring_clk`` cycle later. A frame is a header word and a data word. Frames for other nodes pass unchanged. A write addressed to this node stores the data word and forwards it unchanged, and a read replaces the data word with the register's value. The frame format and the register map are in the LDM demapper interface, Register ring. Ring ports have 5 ns outside the block in each direction, counted from the mean ``ring_clk`` arrival.
 
 The node pairs valid words in the order in which it forwards them, and the first word after a ring reset is a header. A ring reset of this node while frames are in flight therefore puts it out of step with the other nodes. The ring must be reset as a whole, or only while it is idle.
 

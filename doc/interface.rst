@@ -79,21 +79,21 @@ Streams
 Cell input
 ~~~~~~~~~~
 
-``s_cell_tready`` is high when a bank is free or filling and the block is out of reset. Cell ``k`` of a tile is written at position ``k`` of the filling bank. The tile closes on a beat with ``s_cell_tlast`` high or on its 256th beat, whichever comes first, and the next beat starts a new tile in the other bank. When both banks are busy (closed, ready or searching), ``s_cell_tready`` stays low until the searched bank is released. A tile of one cell is valid.
+``s_cell_tready`` is high when a bank is free or filling and the block is out of reset. Cell ``k`` of a tile is written at position ``k`` of the filling bank. The tile closes on a beat with ``s_cell_tlast`` high or on its 256th beat, whichever comes first, and the next beat starts a new tile in the other bank. Because ``s_cell_tready`` is registered, the beat at the edge after a tile-closing beat is accepted even when both banks are then busy. It is held and written when the searched bank is released, and ``s_cell_tready`` stays low until then. A tile of one cell is valid.
 
 Prior inputs
 ~~~~~~~~~~~~
 
-The two prior streams are independent of each other. Prior beat ``k`` of a layer belongs to cell ``k`` of the oldest tile whose prior layer is not yet complete. ``s_prior_*_tready`` is high only when cell ``k`` of that tile was accepted in an earlier cycle, so a prior beat offered in the same cycle as its cell is accepted one cycle later at the earliest. Once beat ``n - 1`` of a tile of ``n`` cells has been accepted, the layer moves on to the next tile. Priors may arrive ahead of or behind their cells in any pattern. Priors that fall behind by more than a tile stall the cell input, because both banks are then busy.
+The two prior streams are independent of each other. Prior beat ``k`` of a layer belongs to cell ``k`` of the oldest tile whose prior layer is not yet complete. ``s_prior_*_tready`` is high only after cell ``k`` of that tile has been accepted. A prior beat is accepted no earlier than the third edge after its cell's (for a held beat, after it is written), and from then on a beat that is offered waits at most one cycle. Once beat ``n - 1`` of a tile of ``n`` cells has been accepted, the layer moves on to the next tile. Priors may arrive ahead of or behind their cells in any pattern. Priors that fall behind by more than a tile stall the cell input, because both banks are then busy.
 
 The index in a prior word is compared with the index of its cell. A mismatch sets the layer's sticky status bit, and the beat is used as sent.
 
-After a core reset the prior ingress accepts and discards prior beats until one carries the index of the first cell accepted since the reset, and that beat becomes beat 0. Until the first cell is accepted, ``s_prior_*_tready`` stays low.
+After a core reset the prior ingress accepts and discards prior beats until one carries the index of the first cell accepted since the reset, and that beat becomes beat 0. Discarded beats set no status bit. If the first cell's beat carries another index, it is discarded too, and the layer keeps discarding until the next core reset. Until the first cell is accepted, ``s_prior_*_tready`` stays low.
 
 LLR outputs
 ~~~~~~~~~~~
 
-Each finished cell produces one beat on each LLR stream, with the cell index. Beats leave in completion order, which is free across cells, and the two streams of one cell need not leave in the same cycle. Each stream has its own queue, so ``m_llr_core_tready`` and ``m_llr_enh_tready`` can be held low independently. A stalled stream stops the other only once its own queue is full, and then the lanes wait. ``tvalid`` never drops without a transfer except in a core reset, and ``tdata`` is stable while ``tvalid`` is high and ``tready`` low.
+Each finished cell produces one beat on each LLR stream, with the cell index. Beats leave in the order in which the lanes' results are taken, and a finished cell is overtaken by at most one result of each other lane. The order across cells is free, and the two streams of one cell need not leave in the same cycle. Each stream has its own queue of two beats, so ``m_llr_core_tready`` and ``m_llr_enh_tready`` can be held low independently. A stalled stream stops the other only once its own queue is full, and then the lanes wait. ``tvalid`` never drops without a transfer except in a core reset, and ``tdata`` is stable while ``tvalid`` is high and ``tready`` low.
 
 Register ring
 -------------
@@ -108,7 +108,7 @@ bits    header field
 7:0     register address
 ======= ==================================================
 
-A write addressed to this node takes the data word. A read addressed to this node replaces the forwarded data word with the register's value. Frames for other addresses pass unchanged. Writes to read-only or unlisted addresses are ignored, and reads of unlisted addresses return zero.
+A write addressed to this node stores the data word and forwards it unchanged. A read addressed to this node replaces the forwarded data word with the register's value. Frames for other addresses pass unchanged. Writes to read-only or unlisted addresses are ignored, and reads of unlisted addresses return zero.
 
 ======== ============================ ====== ====================================================
 address  register                     access reset value
@@ -146,7 +146,7 @@ bit   meaning
 Commit
 ~~~~~~
 
-A write of any value to 0x1c commits. If the handshake is idle (request low, synchronized acknowledge low), the staging registers are copied into the committed set and the request rises. Otherwise the commit is pending: staging writes are ignored and the copy and request follow when the handshake is idle. A second commit while one is pending changes nothing. The core takes the new configuration at the next tile boundary (at once when no tile is being dispatched) after the lanes and the LLR unit have drained, so every tile is processed under exactly one configuration and no cell is processed under a mixture. The sticky index-mismatch bits are cleared when the core takes a configuration.
+A write of any value to 0x1c commits. If the handshake is idle (request low, synchronized acknowledge low), the staging registers are copied into the committed set and the request rises. Otherwise the commit is pending: staging writes are ignored and the copy and request follow when the handshake is idle. A staging write in the ring cycle of that copy is ignored too. A second commit while one is pending changes nothing. The core takes the new configuration at the next tile boundary (at once when no tile is being dispatched) after the lanes and the LLR unit have drained, so every tile is processed under exactly one configuration and no cell is processed under a mixture. The sticky index-mismatch bits are cleared when the core takes a configuration.
 
 Resets
 ------
@@ -156,7 +156,7 @@ Both resets are asynchronous active-low inputs, each at least three cycles of it
 ==================== ===============================================================================
 reset                what is seen at the ports
 ==================== ===============================================================================
-``core_rst_n``       From the third ``core_clk`` edge after the assertion (the fourth if the first synchronizer stage misses it) every ``tready`` and ``tvalid`` output is low, and it stays low until the third edge after the release. Cells, priors and LLRs in flight are lost. After the release the block accepts cells again, reloads its configuration by the handshake and then processes them. The ring keeps running.
+``core_rst_n``       From the third ``core_clk`` edge after the assertion (the fourth if the first synchronizer stage misses it) every ``tready`` and ``tvalid`` output is low, and it stays low until the third edge after the release. ``s_cell_tready`` rises at the fourth edge after the release (the fifth if the first stage misses it). Cells, priors and LLRs in flight are lost. After the release the block accepts cells again, reloads its configuration by the handshake and then processes them. The ring keeps running.
 ``ring_rst_n``       ``ring_out_valid`` is low from the third ``ring_clk`` edge after the assertion until the third edge after the release. Ring registers return to their reset values. The core keeps processing with its configuration.
 both                 as after power-up. The reset configuration is loaded by the handshake.
 ==================== ===============================================================================

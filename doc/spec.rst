@@ -245,7 +245,7 @@ Every macro input comes from a flip-flop and every output goes straight into one
 
 Prior beat ``k`` of each layer belongs to cell ``k`` of its tile and is accepted only after cell ``k`` has been accepted. Every cell takes one beat on each prior stream. A tile is complete when it is closed and both prior layers hold as many beats as it has cells. Complete tiles are searched in the order in which they were filled. The dispatcher reads the cells of the searching tile in order, one read of all four macros per cell. A tile's four banks are released as soon as its last cell has been read into a lane context, because the context carries the priors and index on to the LLR unit. The next tile's cells can be dispatched immediately, so lanes do not drain between tiles.
 
-A bank state is ``free``, ``filling``, ``closed`` (waiting for priors), ``ready`` or ``searching``. Cells fill the banks alternately. When both banks are busy, ``s_cell_tready`` is low.
+A bank state is ``free``, ``filling``, ``closed`` (waiting for priors), ``ready`` or ``searching``. Cells fill the banks alternately. How the cell input stalls when both banks are busy is given in the LDM demapper interface, Cell input.
 
 Search lanes
 ------------
@@ -272,7 +272,7 @@ Each slot's context, search state and metric registers are clock-gated by slot a
 LLR unit
 --------
 
-``llr_unit`` takes finished cells from the lanes (lane 0 first when both offer in one cycle), computes the LLRs of both layers and places them in two output queues, one per stream. A result is taken only when both queues have room, so each stream can be stalled alone until its queue fills. LLR beats leave in completion order with the cell index, so the order across cells is free.
+``llr_unit`` takes finished cells from the lanes, serving them in turn when more than one offers, computes the LLRs of both layers and places them in two output queues, one per stream. A result is taken only when both queues have room, so each stream can be stalled alone until its queue fills. A finished cell is overtaken by at most one result of each other lane, and LLR beats carry the cell index, so the order across cells is free.
 
 Configuration
 -------------
@@ -287,7 +287,7 @@ Request (ring domain) and acknowledge (core domain) form a four-phase level hand
 4. The core rebuilds the superposed tables, takes the new configuration into use, clears the sticky index-mismatch bits, marks itself configured and raises ``acknowledge``.
 5. The ring sees the acknowledge and drops ``request``. The core sees the request low and drops ``acknowledge``.
 
-The 48-cycle window covers a ring reset that begins before the copy. Its first stage may miss one ``ring_clk`` edge, the node clears the request at the third stage, so within 40 ns, and the core's synchronizer adds up to three core cycles. A copy made while the ring was already being reset is therefore always discarded, which is what makes an overlap of both resets load the reset configuration.
+The 48-cycle window covers a ring reset that begins before the copy. Its first stage may miss one ``ring_clk`` edge, the node clears the request at the third stage, so within 50 ns, and the core's synchronizer adds up to three core cycles. A copy kept across a ring reset therefore holds the set from before it, and after any overlap of both resets the core's 48-cycle wait places its first copy after the request has cleared, so the reset configuration is loaded.
 
 The core signals that it is not configured on a level, which the ring synchronizes. Whenever the handshake is idle and the core is not configured, the ring raises the request again with its committed set. So after a core reset the core reloads the same configuration by the same handshake, and after power-up it loads the reset values. The core side ignores the request for 48 ``core_clk`` cycles after a core reset, so that it never samples a request register that the ring's reset has not yet cleared.
 
@@ -352,7 +352,7 @@ RTL freeze
 
 The RTL is frozen at commit ``def2972``, the RTL of every layout and sign-off run so far. The full sign-off runs signoff-1 and signoff-2 called for no RTL change: their crossing misses came from the sign-off configuration, and the routing, port-buffer, slew, setup and hold misses from the floorplan, the flow and its synthesis script. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the outline stays as fixed under Area and outline.
 
-After the freeze, the core side of the configuration handshake ignores the request for 48 ``core_clk`` cycles after a core reset (``wake_count`` and ``awake`` in ``config_sync``). The reason is the four-state run of ``scripts/xprop_check.py`` with both resets at their minimum length from power-up. The core left reset about 6 ns after power-up and sampled the ring's request register, which has no defined value until the ring's third reset stage clears it at about 35 ns. The handshake state, ``configured`` and ``acknowledge`` then stayed unknown to the end of the run, and every status read over the ring returned unknown bits (``00000000000xxx0x`` on the netlist of signoff-2), while the control outputs stayed known. The run with both resets held for 100 ns read 0x0010. At power-up the ring's reset clears the request within 40 ns and the request synchronizer adds up to three cycles, and the core now looks at the request no earlier than about 54 ns, so it sees a defined value. In silicon the 48-cycle window already discarded a copy taken before the ring's reset, so the function is unchanged, and a core reset alone reloads its configuration 48 cycles later. After the change the RTL and its synthesized netlist read 0x0010 in both runs. The resets run of the testbench now powers up with both resets at their minimum length, and it passes from zeros, from all ones and from random starts.
+After the freeze, the core side of the configuration handshake ignores the request for 48 ``core_clk`` cycles after a core reset (``wake_count`` and ``awake`` in ``config_sync``). The reason is the four-state run of ``scripts/xprop_check.py`` with both resets at their minimum length from power-up. The core left reset about 6 ns after power-up and sampled the ring's request register, which has no defined value until the ring's third reset stage clears it at about 35 ns. The handshake state, ``configured`` and ``acknowledge`` then stayed unknown to the end of the run, and every status read over the ring returned unknown bits (``00000000000xxx0x`` on the netlist of signoff-2), while the control outputs stayed known. The run with both resets held for 100 ns read 0x0010. At power-up the ring's reset clears the request within 50 ns and the request synchronizer adds up to three cycles, and the core now looks at the request no earlier than about 54 ns, so it sees a defined value. In silicon the 48-cycle window already discarded a copy taken before the ring's reset, so the function is unchanged, and a core reset alone reloads its configuration 48 cycles later. After the change the RTL and its synthesized netlist read 0x0010 in both runs. The resets run of the testbench now powers up with both resets at their minimum length, and it passes from zeros, from all ones and from random starts.
 
 Synthesis of the changed RTL with the flow of synth-3 gives 138,556 cells and 24,986 um2 against 139,252 cells and 25,028 um2, with seven more flip-flops (22,842). Timed alone at SS as in synth-3, the worst path has 166.1 ps of slack against 187.2 ps, the worst from a ``stage5_select`` register 330.3 ps against 331.7 ps, and 1,409 endpoints are under 260 ps against 1,725. Most of the difference is not the added logic but a different ABC mapping of the whole design, which moves with any edit. Three forms of the change that differ only in how the RTL is written gave between 1,409 and 4,890 endpoints under 260 ps, and the form kept here is the one with 1,409. The assertion flags below change no logic, and alone they gave 137,994 or 138,669 cells, depending on their form. No layout has been built from this RTL yet.
 

@@ -141,7 +141,7 @@ module config_sync
   end
 
   // the request is ignored for 48 cycles after a reset, because at power-up the ring's
-  // request register is arbitrary until the ring's own reset clears it, within 40 ns
+  // request register is arbitrary until the ring's own reset clears it, within 50 ns
   logic [5:0] wake_count;
   logic       awake;
 
