@@ -38,13 +38,37 @@ module llr_unit
 
   assign result_ready = room ? select : '0;
 
+  // the lanes are served in turn, from the lane after the one served last, so that a finished
+  // result waits for at most one result of each other lane; every group below keeps its own copy
+  // of the last lane served, so no register drives the whole operand multiplexer
+  (* keep *)
+  logic [LANES-1:0] served;
+
   always_comb begin
     select = '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      if (result_valid[l])
-        select = LANES'(1) << l;
+    for (int step = LANES; step >= 1; step--) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (served[l] && result_valid[(l + step) % LANES])
+          select = LANES'(1) << ((l + step) % LANES);
+      end
     end
   end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset)
+      served <= LANES'(1) << (LANES - 1);
+    else if (room && |result_valid)
+      served <= select;
+  end
+
+  // a random start can hold any state, so the checks wait for the first reset
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    reset_seen <= reset_seen || reset;
 
   // the operands are selected with the lanes' copies of their valid registers, one copy for each
   // hypothesis bit and one for the index, found and ml bits, so that no register drives the whole
@@ -52,14 +76,37 @@ module llr_unit
   cell_result_t [RESULT_COPIES-1:0] result_copy;
 
   for (genvar c = 0; c < RESULT_COPIES; c++) begin : result_group
+    logic [LANES-1:0] group_valid;
     logic [LANES-1:0] group_select;
+
+    (* keep *)
+    logic [LANES-1:0] group_served;
+
+    for (genvar l = 0; l < LANES; l++) begin : lane_valid
+      assign group_valid[l] = result_valid_copy[l][c];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        group_served <= LANES'(1) << (LANES - 1);
+      else if (room && |group_valid)
+        group_served <= group_select;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset)
+        assert (!reset_seen || (group_served == served && group_select == select));
+    end
 
     always_comb begin
       group_select = '0;
       result_copy[c] = '0;
-      for (int l = LANES - 1; l >= 0; l--) begin
-        if (result_valid_copy[l][c])
-          group_select = LANES'(1) << l;
+      for (int step = LANES; step >= 1; step--) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (group_served[l] && group_valid[(l + step) % LANES])
+            group_select = LANES'(1) << ((l + step) % LANES);
+        end
       end
       for (int l = 0; l < LANES; l++) begin
         if (group_select[l])
