@@ -69,7 +69,8 @@
    "+test=resets +seed=7",
    "+test=mismatch +seed=8",
    "+test=workload",
-   "+test=sign +seed=10"
+   "+test=sign +seed=10",
+   "+test=order +seed=11"
   ]
  },
  "spec": "doc/spec.rst",

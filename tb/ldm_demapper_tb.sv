@@ -8,6 +8,7 @@ module ldm_demapper_tb;
   localparam int FRAME_SLOTS = 65536;
   localparam int INDEX_HISTORY = 4096;
   localparam int STALL_LIMIT = 40000;
+  localparam int OVERTAKEN_LIMIT = 30;
   localparam logic [6:0] NODE = 7'h2a;
   localparam logic [15:0] IDENTIFICATION = 16'h4a44;
   localparam logic [7:0] COMMIT = 8'h1c;
@@ -228,6 +229,15 @@ module ldm_demapper_tb;
   int full_scale_bits = 0;
   int first_path_bits = 0;
 
+  // overtaking at the LLR ports
+  bit overtake_check = 1'b0;
+  int accept_total = 0;
+  int accept_sequence [0:MAX_CELLS-1];
+  int overtaken_max = 0;
+  int overtaken_worst_layer = 0;
+  int overtaken_worst_position = 0;
+  int overtaken_over_limit = 0;
+
   // core side state
 
   longint core_cycle = 0;
@@ -250,6 +260,7 @@ module ldm_demapper_tb;
   int rate_first = 0;
   longint rate_start = 0;
   bit force_offer = 1'b0;
+  int tile_length = 0;
 
   int prior_next [2] = '{0, 0};
   int prior_stop [2] = '{0, 0};
@@ -259,6 +270,8 @@ module ldm_demapper_tb;
   int prior_lag = 300;
 
   int llr_ready_percent [2] = '{100, 100};
+  int ready_period = 0;
+  int ready_phase = 0;
   bit llr_stall [2] = '{1'b0, 1'b0};
   bit force_ready = 1'b0;
 
@@ -699,6 +712,8 @@ module ldm_demapper_tb;
     end
     tile = tile_count - 1;
     accepted[position] = 1'b1;
+    accept_sequence[position] = accept_total;
+    accept_total++;
     allowed_configs[position] = accept_configs;
     cell_match[position] = CONFIG_EITHER;
     tile_of[position] = tile;
@@ -765,6 +780,8 @@ module ldm_demapper_tb;
       fail($sformatf("second %s LLR beat for cell %0d (index %0d)", name, position, index));
       return;
     end
+    if (overtake_check)
+      count_overtaken(layer, position);
     if (layer == 0)
       received_core[position] = 1'b1;
     else
@@ -778,6 +795,23 @@ module ldm_demapper_tb;
       tile_cycle_sum[tile] += core_cycle;
       if (core_cycle > tile_last_cycle[tile])
         tile_last_cycle[tile] = core_cycle;
+    end
+  endfunction
+
+  // cells accepted after this one whose beat on the same stream has already left
+  function automatic void count_overtaken(int layer, int position);
+    int overtaken;
+    overtaken = 0;
+    for (int other = 0; other < total_cells; other++)
+      if (accepted[other] && !lost[other] && accept_sequence[other] > accept_sequence[position] &&
+          ((layer == 0) ? received_core[other] : received_enh[other]))
+        overtaken++;
+    if (overtaken > OVERTAKEN_LIMIT)
+      overtaken_over_limit++;
+    if (overtaken > overtaken_max) begin
+      overtaken_max = overtaken;
+      overtaken_worst_layer = layer;
+      overtaken_worst_position = position;
     end
   endfunction
 
@@ -945,7 +979,8 @@ module ldm_demapper_tb;
     // the last cell before the stop point closes its tile, and tlast stays as offered
     if (!cell_offered && cell_next < cell_stop && cell_turn()) begin
       cell_offered = 1'b1;
-      cell_offered_last = cell_words[cell_next][112] || cell_next == cell_stop - 1;
+      cell_offered_last = cell_words[cell_next][112] || cell_next == cell_stop - 1 ||
+                          (tile_length > 0 && (cell_next - stream_first + 1) % tile_length == 0);
     end
     s_cell_tvalid = cell_offered;
     if (cell_offered) begin
@@ -965,8 +1000,14 @@ module ldm_demapper_tb;
     s_prior_enh_tvalid = prior_offered[1];
     s_prior_enh_tdata = prior_offered[1] ? prior_enh_words[prior_next[1]] : {random32(), random32(), random32()};
 
-    m_llr_core_tready = force_ready || (!llr_stall[0] && chance(llr_ready_percent[0]));
-    m_llr_enh_tready = force_ready || (!llr_stall[1] && chance(llr_ready_percent[1]));
+    if (ready_period > 0) begin
+      m_llr_core_tready = force_ready || (!llr_stall[0] && core_cycle % ready_period == ready_phase);
+      m_llr_enh_tready = force_ready || (!llr_stall[1] && core_cycle % ready_period == ready_phase);
+    end
+    else begin
+      m_llr_core_tready = force_ready || (!llr_stall[0] && chance(llr_ready_percent[0]));
+      m_llr_enh_tready = force_ready || (!llr_stall[1] && chance(llr_ready_percent[1]));
+    end
   endfunction
 
   // ring side
@@ -2236,6 +2277,42 @@ module ldm_demapper_tb;
       fail($sformatf("workload: %0.2f cycles per cell, above the rated 50", cycles_per_cell));
   endtask
 
+  // service order of the lanes under a slow consumer
+
+  task automatic test_order();
+    int first_tile;
+    int cells;
+    load_case("workload");
+    configure(1'b0, "order");
+    accept_configs = CONFIG_A;
+    accept_configs_after_reset = CONFIG_A;
+    set_traffic(0, 0, 100);
+
+    // both streams take one beat in every 150 cycles, a third of the rate at which the lanes
+    // finish cells, so finished results wait in both lanes for the whole run
+    cells = 200;
+    tile_length = 40;
+    ready_period = 150;
+    ready_phase = random_below(ready_period);
+    overtake_check = 1'b1;
+    first_tile = tile_count;
+    start_stream(0, cells);
+    close_scenario("order", 0, cells, first_tile);
+    overtake_check = 1'b0;
+    if (tile_count - first_tile != cells / tile_length)
+      fail($sformatf("order: %0d tiles, expected %0d of %0d cells", tile_count - first_tile, cells / tile_length, tile_length));
+    tile_length = 0;
+
+    $display("order: ready in cycle %0d of every %0d, worst %s beat of cell %0d (index %0d) overtaken by %0d cells accepted after it",
+             ready_phase, ready_period, layer_name[overtaken_worst_layer], overtaken_worst_position,
+             cell_words[overtaken_worst_position][111:96], overtaken_max);
+    $display("FIGURE overtaken_max %0d", overtaken_max);
+    if (overtaken_max > OVERTAKEN_LIMIT)
+      fail($sformatf("order: the %s LLR beat of cell %0d left after %0d cells accepted after it, more than %0d (%0d beats over the limit)",
+                     layer_name[overtaken_worst_layer], overtaken_worst_position, overtaken_max, OVERTAKEN_LIMIT, overtaken_over_limit));
+    ready_period = 0;
+  endtask
+
   // LLR signs of known ML bits
 
   task automatic test_sign();
@@ -2284,6 +2361,7 @@ module ldm_demapper_tb;
       "mismatch": test_mismatch();
       "workload": test_workload();
       "sign": test_sign();
+      "order": test_order();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("%s: %0d core cycles, %0d ring cycles, %0d frames for other nodes, %0d probes after ring resets, %0.1f us simulated",
