@@ -365,3 +365,5 @@ The ML metric and the minima of each slot have a clock gate of their own (``metr
 The stop and skip tests of stage 5 and the end-of-cell decision that follows from them are a module of their own (``search_lane_tests``), and the context registers of each slot have a clock gate of their own (``context_gate``), for the reason given by run synth-6 in the run table. After synth-5 the worst endpoints of place-5 were the enables of the context gates, 170.9 ps short: the skip compare had become a ripple chain of 290 ps inside the whole design, and the enable that synthesis gave the context behind the slot gate was ANDed with the slot gate's enable by the placement stage on its way to the gate copies. The new module is mapped on its own, as the metric update is, and holds the same expressions; an assertion checks its decision against the next node that stage 5 selects. The context is written on a load alone, which always comes with the slot gate open, so its own gate opens on the load and its registers are written with no enable. Every register holds the same value in every cycle as before.
 
 The result valid register of each search lane is copied for the output unit's lane select (``valid_copy`` in ``search_lane``, ``result_group`` in ``llr_unit``), for the reason given by layout run 9 in the run table. Its worst setup paths after the tree (cts-9, +26.8 ps), at global route (grt-9, +10.4 ps, the worst endpoint but two) and on the ECO stage's extraction (eco-9, +2.0 ps at ``llr_output.rounded[88]``) start at a lane's ``result_valid``, which selects that lane's operands for every bit of the output unit's subtractors: about 500 loads through a tree of five buffers, 250 ps from the register's clock to the first multiplexer gate at SS. The register is now copied 21 times in each lane, once for the operands of each of the 20 hypothesis bits (about 40 loads each) and once for the index, found and ML bits, so that no register drives the whole multiplexer. Each copy is a register of its own with a keep attribute, because synthesis merged the bits of a single copy vector into one register; an assertion in the search lane checks that every copy equals the valid register, and the lane arbitration and the handshake still use the valid register itself. The change adds 40 flip-flops, and synthesis gives 136,568 cells and 24,915 um2 against 136,155 cells and 24,829 um2 (macros included); the outline stays as fixed.
+
+The output unit serves the lanes in turn (``served`` in ``llr_unit`` and ``group_served`` in each ``result_group``), for the reason given by the bench run ``test=order``. With a fixed priority for lane 0 and both LLR streams ready in one cycle in 150, lane 0 finished its next cell before the queues had room again, so a finished result of lane 1 waited to the end of the stream and a cell left after 183 cells accepted after it. Each select now starts from the lane after the one served last. The last lane served is held once for the lane select and once in every operand group, each copy with a keep attribute, so that every select still comes from registers and no register drives the whole multiplexer. An assertion checks that every copy and group select equal the lane select's. The change adds 44 flip-flops, and synthesis gives 136,865 cells against 136,560 in layout run 12; the outline stays as fixed.
