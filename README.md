@@ -31,13 +31,13 @@ Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `do
 
 Figures come from the runs in `runs/runs.rst` that each row names. The layout, sign-off and own-check figures are those of the release run: layout run 8 and signoff-5, one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` in an empty build folder, with `make handoff HANDOFF_STAGE=` on its final database (`runs/layout-8.rst`). The release commit `44ca946` changes no build input of `ca1a3d5`; the later commits change the ECO stage and the synthesis script, and their figures come from runs eco-8a, 8b and layout runs 9 to 12 (`runs/eco-8a.rst`, `runs/place-8b.rst`, `runs/layout-9.rst`, `runs/layout-10.rst`, `runs/layout-11.rst`, `runs/layout-12.rst`); layout run 12, of commit `a40c856`, is the latest complete run and gave SIGNOFF FAIL on the slew of one net at FF alone (`runs/layout-12.rst`). The release run's final DEF equals layout run 7's below its header, and its GDS differs from layout run 7's only in the dates of its records, so the picture, drawn by `make layout-picture` (flow/layout_picture.py) from layout run 7's GDS, shows the release layout: SRAMs labelled, standard-cell density in grey, M8 and M9 straps faint, pins coloured by interface; it is committed as a generated file.
 
-RTL freeze was declared at commit `def2972` (specification, RTL freeze). Five changes followed, each with its reason in that section: the core waits 48 cycles after a core reset before it reads the ring's request (the four-state reset run), the slot select register is copied per group of loads (synth-4), the slot metric registers get a clock gate with an enable from flip-flops (synth-5), and the stage-5 tests with the end-of-cell decision are mapped on their own while each slot's context gets a gate of its own (synth-6); after the release, each lane's result valid register is copied 21 times for the output unit's lane select (layout run 9, commit `43eb57c`). The release run is built from the RTL before that last change, layout runs 10 and 11 from the RTL with it.
+RTL freeze was declared at commit `def2972` (specification, RTL freeze). Six changes followed, each with its reason in that section: the core waits 48 cycles after a core reset before it reads the ring's request (the four-state reset run), the slot select register is copied per group of loads (synth-4), the slot metric registers get a clock gate with an enable from flip-flops (synth-5), and the stage-5 tests with the end-of-cell decision are mapped on their own while each slot's context gets a gate of its own (synth-6); after the release, each lane's result valid register is copied 21 times for the output unit's lane select (layout run 9, commit `43eb57c`), and the output unit serves the lanes in turn instead of lane 0 first (bench run `test=order`, commit `a014283`). The release run is built from the RTL before the last two changes, layout runs 10 to 12 from the RTL with the copies, and layout run 13 from the RTL with both.
 
 Closed:
 - Release 1.0 (`doc/release.rst`): `make signoff SIGNOFF_ARGS=--release` from a clean checkout gave SIGNOFF PASS with the release bars, 28 checks passed and nothing open in `signoff/pending` (signoff-5; its lock check gave N/A in the clone's folder, and `signoff run --only lock` passed at the same commit in the working folder); `make handoff` built every hand-off view from its final database, its own check passed, and `make check-handoff-rejects` rejected its five bad views. The integration notes (`doc/integration.rst`) give the release run's figures.
 - Run time: that `make signoff` ran uninterrupted from an empty build folder in 5 h 14 min against the 6.5 hours allowed: flow stages 4 h 11 min at 14 threads (synthesis 4, global placement 47, placement 6, repair 7, tree 14, global route 45, route 71, ECO 50, final 5 and GDS 2 minutes), sign-off 54 min and the own checks 10 min (`runs/layout-8.rst`). Low-priority probes shared the machine for its first two hours. Global placement without its timing-driven reweight takes 5 minutes instead of about 50, but leaves setup 180 ps short after repair (place-7a, `runs/place-7a.rst`), so it stays. Layout run 11 (`runs/layout-11.rst`, commit `8e0fc96`) took 4 h 59 min from a clean checkout on a new machine, with the ECO stage's full reroute: flow stages 4 h 18 min at 14 threads (synthesis 3, global placement 38, placement 6, repair 4, tree 12, global route 38, route 60, ECO 91, final 4 and GDS 3 minutes), then `signoff` at 12 cores and the own checks side by side in 41 minutes (its routing check 2,456 s, against 3,207 s at 8 cores in the release run). Layout run 12 (`runs/layout-12.rst`, commit `a40c856`) took 4 h 05 min from a clean checkout, its ECO route of the touched nets having routed at the first attempt: flow stages 3 h 23 min (global placement 37, tree 11, global route 36, route 58, ECO 46 minutes), then `signoff` and the own checks in 42 minutes.
 - Specification (`doc/spec.rst`), interface (`doc/interface.rst`), integration notes (`doc/integration.rst`) and the design review table. Every serious finding (O1, O2, L1 to L5, B2) names its test or run there.
-- Bit-exact Python model and twelve vector cases; full-size RTL of every unit with `LANES = 2` and all eight SRAMs; the self-checking testbench passes all ten runs bit-exact in `signoff` (bench), with line and branch coverage of 98.7% and 98.0% and the mutant bars met (29 of 30, 18 of 20 in control logic on the RTL of this commit), checked in CI by `make mutants`. `make bench` builds the same testbench with the RTL's immediate assertions on, and CI runs it.
+- Bit-exact Python model and twelve vector cases; full-size RTL of every unit with `LANES = 2` and all eight SRAMs; the self-checking testbench passes all eleven runs bit-exact in `signoff` (bench), with line and branch coverage of 98.7% and 98.0% and the mutant bars met (29 of 30, 18 of 20 in control logic, `make mutants` on the RTL of `a014283`), checked in CI by `make mutants`. The run `test=order` sends 200 cells at the full budget in five tiles of 40 with both LLR streams ready one cycle in 150, and fails when a cell leaves after more than 30 cells accepted after it: on the RTL with lane 0 first it failed (183), and it passes with the lanes served in turn (6). `make bench` builds the same testbench with the RTL's immediate assertions on, and CI runs it.
 - Reset from power-up: with both resets at their minimum length, the four-state run of the RTL and of its synthesized netlist ends with every control output known and the status register read over the ring at 0x0010. The RTL's immediate assertions act only after their unit has seen its reset, so runs can start from any state.
 - Constraints by mode, the flow through placement with scan stitching, the floorplan check and early sign-off in CI. CI runs the function checks and the flow through global placement side by side: it passed on commit `3be9746` in about 20 minutes while the detailed router ran beside it at 14 threads (flow job 1,191 s, function job 584 s; 13.5 minutes on an idle machine at `93e3086`).
 - Layout to GDS by `make gds` from committed files (route-1, eco-2), and full `signoff` runs in both modes at every corner: signoff-1 (commit `cf4bdee`, SIGNOFF FAIL), signoff-2 (commit `1a53f08`, SIGNOFF OPEN), signoff-4 (commit `a8c2b57`, SIGNOFF PASS, 28 checks passed, nothing pending) and the release run signoff-5 (commit `ca1a3d5`, SIGNOFF PASS with `--release`).
@@ -54,6 +54,8 @@ Open (`signoff/pending` is empty; signoff-7, of layout run 12, failed on `electr
 - Hand-off views: the Liberty models carry no on-chip variation (optimistic by up to 28.5 ps at SS in the release run) and one clock-to-output table for early and late timing; the FF SPEF is the SS extraction, because the rules have one corner.
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
 - Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The bench of `signoff` runs without the RTL's immediate assertions; only `make bench` checks them.
+- The order run checks one traffic pattern, the ready pattern of one cycle in 150 on both streams, and its count of later cells that leave first also holds cells of the same lane that finish first; the workload vectors that it reuses have zero priors. The other runs, whose consumers are random, do not count overtaking. The bound that the documents give, at most one result of each other lane, has no check of its own; the order run's limit of 30 later cells is looser.
+- Documents: in the interface, the register map table (Register ring) has one cell wider than its column, so docutils rejects it as a malformed table, and the design review table gives 18 indentation warnings. Both are left as they are.
 - Own checks: on layout run 12 all five pass (clock tree: insertion 314.5 ps and skew 75.0 ps at SS on the routed layout with its extraction; port registers within 27.5 ps of the mean; starting utilization 54.2%; scan flush; four-state reset), as on layout run 11 (320.1 ps, 71.0 ps). On the release layout (`runs/layout-8.rst`) the clock tree check failed on skew (84.5 ps) and the size check on the starting utilization (54.6%); the ECO stage's skew step and the synthesis bound at 16 loads, both in layout run 11, answer those. The four-state rejects target needs a final netlist and is not run in CI.
 - Electrical, slew at FF (signoff-7): 9 pins over the 320 ps limit at FF (worst 324.8 ps; 299.9 ps at SS, 307.6 ps at TT), all on `net25329`, 54 loads behind a BUFx24 that the ECO stage's `repair_design` added and timed on a placement estimate; after the ECO's route only threshold swaps remain, and one did not suffice (`runs/layout-12.rst`). Commit `8b65b2c` makes the ECO stage split every net of more than 16 loads that its own cells drive or load, and every such net within 10% of the limit at SS or FF, into groups of at most 16 behind a buffer each, before its route; on layout run 12's final database that picked this net and two others (297.4 and 290.8 ps) and inserted 15 buffers. Run eco-12b, the ECO stage of that commit on a copy of layout run 12's build folder (not a clean checkout), split 164 nets with 516 buffers, routed its 1,254 nets at the first attempt and left no pin over the slew limit at SS or FF on its extraction (setup +23.6 ps, FF hold +5.0 ps); its sign-off (signoff-8) gave SIGNOFF PASS, 29 checks passed, nothing pending, and all five own checks passed, so make signoff ended with status 0 (setup +23.6 ps at SS, hold +5.0 ps at FF and +21.1 ps at SS, no pin over any slew limit, worst register clock pin slew at TT 51.6 ps, routing check with no marker, IR drop 1.18%, power 64.3 mW, cell area 21,998 um2; own checks: insertion 315.3 ps and skew 75.6 ps at SS, port registers within 27.5 ps of the mean, starting utilization 54.2%, SLVT 12.1%). That layout was not built from a clean checkout, so the closure target, one `make signoff` from a clean checkout of one commit with SIGNOFF PASS, is not yet met by it; a clean run of the head is the next step. Setup after routing, a former open item, is met with margin since the result valid copies: +27.1 ps on the route stage's extraction and +29.0 ps after the ECO in layout run 12.
 - Record: `runs/signoff.csv` holds signoff-5's figures with the synthesized cell count renewed for the synthesis bound (136,147); signoff-6 passed the record check (16 of 16) with 136,560 synthesized cells, and did not write its figures, because it is not signed off.
