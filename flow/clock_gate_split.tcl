@@ -37,8 +37,12 @@ foreach gate $gates {
       set leaf $gate
       set leaf_net $gated_net
     } else {
-      set leaf [odb::dbInst_create $block [$gate getMaster] [$gate getName]_leaf_$index]
-      set leaf_net [odb::dbNet_create $block [$gated_net getName]_leaf_$index]
+      # the placement stage's copies already hold the _leaf_ names, and odb returns NULL for a taken name
+      set leaf [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split_$index]
+      set leaf_net [odb::dbNet_create $block [$gated_net getName]_split_$index]
+      if {$leaf eq "NULL" || $leaf_net eq "NULL"} {
+        error "gate copy [$gate getName]_split_$index or its net [$gated_net getName]_split_$index exists already"
+      }
       $leaf_net setSigType CLOCK
       foreach pin {CLK ENA SE} {
         [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
