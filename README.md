@@ -55,7 +55,7 @@ Open (`signoff/pending` is empty; signoff-7, of layout run 12, failed on `electr
 - Finding O1 of the design review: the radius clip leaves the stream 2 I bits at full scale in 99.7 to 99.9% of cells (`runs/model-full-scale.rst`). A change of the search order or budget is an architecture change that needs its own review.
 - Mutants that survived are read in `runs/bench-mutants.rst` as invisible at the ports. The bench of `signoff` runs without the RTL's immediate assertions; only `make bench` checks them.
 - The order run checks one traffic pattern, the ready pattern of one cycle in 150 on both streams, and its count of later cells that leave first also holds cells of the same lane that finish first; the workload vectors that it reuses have zero priors. The other runs, whose consumers are random, do not count overtaking. The bound that the documents give, at most one result of each other lane, has no check of its own; the order run's limit of 30 later cells is looser.
-- Documents: in the interface, the register map table (Register ring) has one cell wider than its column, so docutils rejects it as a malformed table, and the design review table gives 18 indentation warnings. Both are left as they are.
+- Documents: in the interface, the register map table (Register ring) has one cell wider than its column, so docutils rejects it as a malformed table, the design review table gives 18 indentation warnings, and the run table (`runs/runs.rst`) is rejected at its row eco-9t. They are left as they are.
 - Own checks: on layout run 12 all five pass (clock tree: insertion 314.5 ps and skew 75.0 ps at SS on the routed layout with its extraction; port registers within 27.5 ps of the mean; starting utilization 54.2%; scan flush; four-state reset), as on layout run 11 (320.1 ps, 71.0 ps). On the release layout (`runs/layout-8.rst`) the clock tree check failed on skew (84.5 ps) and the size check on the starting utilization (54.6%); the ECO stage's skew step and the synthesis bound at 16 loads, both in layout run 11, answer those. The four-state rejects target needs a final netlist and is not run in CI.
 - Electrical, slew at FF (signoff-7): 9 pins over the 320 ps limit at FF (worst 324.8 ps; 299.9 ps at SS, 307.6 ps at TT), all on `net25329`, 54 loads behind a BUFx24 that the ECO stage's `repair_design` added and timed on a placement estimate; after the ECO's route only threshold swaps remain, and one did not suffice (`runs/layout-12.rst`). Commit `8b65b2c` makes the ECO stage split every net of more than 16 loads that its own cells drive or load, and every such net within 10% of the limit at SS or FF, into groups of at most 16 behind a buffer each, before its route; on layout run 12's final database that picked this net and two others (297.4 and 290.8 ps) and inserted 15 buffers. Run eco-12b, the ECO stage of that commit on a copy of layout run 12's build folder (not a clean checkout), split 164 nets with 516 buffers, routed its 1,254 nets at the first attempt and left no pin over the slew limit at SS or FF on its extraction (setup +23.6 ps, FF hold +5.0 ps); its sign-off (signoff-8) gave SIGNOFF PASS, 29 checks passed, nothing pending, and all five own checks passed, so make signoff ended with status 0 (setup +23.6 ps at SS, hold +5.0 ps at FF and +21.1 ps at SS, no pin over any slew limit, worst register clock pin slew at TT 51.6 ps, routing check with no marker, IR drop 1.18%, power 64.3 mW, cell area 21,998 um2; own checks: insertion 315.3 ps and skew 75.6 ps at SS, port registers within 27.5 ps of the mean, starting utilization 54.2%, SLVT 12.1%). That layout was not built from a clean checkout, so the closure target, one `make signoff` from a clean checkout of one commit with SIGNOFF PASS, is not yet met by it; a clean run of the head is the next step. Setup after routing, a former open item, is met with margin since the result valid copies: +27.1 ps on the route stage's extraction and +29.0 ps after the ECO in layout run 12.
 - Record: `runs/signoff.csv` holds signoff-5's figures with the synthesized cell count renewed for the synthesis bound (136,147); signoff-6 passed the record check (16 of 16) with 136,560 synthesized cells, and did not write its figures, because it is not signed off.
