@@ -15,6 +15,7 @@ repair-14 +19.5     0.0       +8.7 / -13.9  139,886    20,591
 cts-14    +20.4     0.0       -13.7 / -22.9 154,511    21,748
 grt-14    +15.4     0.0       +26.6 / +7.5  157,006    22,222
 route-14  -20.6     -0.24     +19.8 / +1.5  157,006    22,222
+eco-14    -16.6     -0.03     +22.8 / +3.4  157,605
 ========= ========= ========= ============= ========== ============
 
 The summaries of gpl-14 to repair-14 equal those of layout run 13, and cts-14 equals probe cts-13p, which ran at 6 threads. The route-14 row is the ECO stage's first line, the route stage's wires on the ECO stage's extraction, with 75 pins over the slew limit at SS and 74 at FF.
@@ -31,4 +32,15 @@ The ECO stage
 
 On the routed extraction, ``flow/eco.tcl`` made 103 setup swaps to SLVT (-20.6 to +1.8 ps), 2 hold swaps and 3 slew driver swaps. ``flow/eco_apply.tcl`` found a ``core_clk`` skew of 99.3 ps at SS and buffered two sinks (70.2 ps); its slew repair cleared the 137 pins over the limit, and the split of nets of more than 16 loads that the ECO's cells drive picked 135 nets and inserted 403 buffers, with no net within 10% of the limit; hold repair added one buffer (FF hold +5.2 ps). The stage added 599 cells and left 767 nets to route, at setup +1.8 ps on placement estimates for the new nets. The targeted route stopped about 9 minutes into its first pass with DRT-1231 on ``ring.table_entry[158]$_SDFFE_PN0P_/SE``, a scan enable pin of a flip-flop that no repair touched, as in layout runs 9 and 11. The stage then destroyed the wires of all 157,522 signal nets, kept the global route's guides and routed the whole block again.
 
-The run was in that full reroute at 08:10 UTC, when this record was written; its result is not yet known.
+The full reroute did not converge. Its passes ended with 66,980, 14,262, 12,143, 4,109, 3,840 and then 3,838 violations in every pass up to the router's bound of 20, and from the sixth pass on each pass took under a second, so the router found nothing it would rip up. The stage took 7,935 s and ended with status 0, with the violations left in the database::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0     85      0     26      0      4      0      2      0
+    EOL                  0     85      0     56      0     34      0      6      0      4      0      1
+    Metal Spacing        1     99      0    132      0     26      0      4      0      5      0      1
+    Short                0    752     21    435      5    397      6     84      1    137      0      6
+    eolKeepOut           0    819      0    238      0    267      0     48      0     48      0      3
+
+Of the 3,838 markers in ``reports/eco_route_drc.rpt``, 1,954 involve a net of the ECO's slew split (``eco_slew_net_*``) and 1,154 a net numbered 27,000 or above, which the ECO's repairs name; 121 involve a supply net. They lie over the whole block, about half of them in its north-east quarter. Many are shorts on M2 that repeat every 4 um along one track between an original net and a net of the split (for example ``net7190`` and ``net27161`` at y 97.85 um). The full reroute served layout runs 9 and 11, which had no slew split; this is its first run with the split's 403 buffers, and why the router leaves these markers untouched has not been found.
+
+The extraction after the reroute read setup -16.5 ps on 3 endpoints, hold +22.8 ps at SS and +3.4 ps at FF, and no pin over the slew limit; ``flow/eco_touch.tcl`` made 9 setup swaps and left -16.6 ps. The final stage (239 s) and the GDS stage ran, and ``make signoff`` went on to ``signoff`` and the own checks at about 08:45 UTC. With routing violations and a setup miss in its database this layout cannot pass sign-off; the command's verdict was not known when this record was written.

@@ -112,6 +112,7 @@ repair-14   9d4554b   setup repair        +19.5     0.0          +8.7 / -13.9   
 cts-14      9d4554b   clock tree          +20.4     0.0          -13.7 / -22.9                 21,748     ``layout-14.rst``
 grt-14      9d4554b   global route        +15.4     0.0          +26.6 / +7.5                  22,222     ``layout-14.rst``
 route-14    9d4554b   detailed route      -20.6     -0.24        +19.8 / +1.5            0     22,222     ``layout-14.rst``
+eco-14      9d4554b   ECO, full reroute   -16.6     -0.03        +22.8 / +3.4            3,838            ``layout-14.rst``
 =========== ========= =================== ========= ============ ============= ========= ===== ========== ============================
 
 The area column gives the standard-cell area without the macros (7,022 um2) and with the taps. Global placement of gpl-1 and gpl-2 was timing driven, and their figures are before placement repair. Run grt-2 is the global route stage of 64b3fc0 with other layer adjustments, on the database of route-1. Runs cts-1 and cts-2 used earlier states of the clock tree stage of 7b30fc2 (marked with an asterisk), whose differences ``cts-2.rst`` gives, and their timing has propagated clocks. The commit is that of the RTL for the synthesis and global placement rows up to gpl-2, and that of the flow scripts for place-2 and the later rows, whose RTL is def2972; synth-3 differs from synth-2 in the synthesis script only. Synth-4 has the RTL of 52ba268 and the synthesis script of synth-3. Run eco-3 stops before the detailed route, which did not fit in memory; its timing has the extraction of route-1 on every net except the nets of the cells that it adds, which carry placement estimates.
