@@ -43,4 +43,11 @@ The full reroute did not converge. Its passes ended with 66,980, 14,262, 12,143,
 
 Of the 3,838 markers in ``reports/eco_route_drc.rpt``, 1,954 involve a net of the ECO's slew split (``eco_slew_net_*``) and 1,154 a net numbered 27,000 or above, which the ECO's repairs name; 121 involve a supply net. They lie over the whole block, about half of them in its north-east quarter. Many are shorts on M2 that repeat every 4 um along one track between an original net and a net of the split (for example ``net7190`` and ``net27161`` at y 97.85 um). The full reroute served layout runs 9 and 11, which had no slew split; this is its first run with the split's 403 buffers, and why the router leaves these markers untouched has not been found.
 
-The extraction after the reroute read setup -16.5 ps on 3 endpoints, hold +22.8 ps at SS and +3.4 ps at FF, and no pin over the slew limit; ``flow/eco_touch.tcl`` made 9 setup swaps and left -16.6 ps. The final stage (239 s) and the GDS stage ran, and ``make signoff`` went on to ``signoff`` and the own checks at about 08:45 UTC. With routing violations and a setup miss in its database this layout cannot pass sign-off; the command's verdict was not known when this record was written.
+The extraction after the reroute read setup -16.5 ps on 3 endpoints, hold +22.8 ps at SS and +3.4 ps at FF, and no pin over the slew limit; ``flow/eco_touch.tcl`` made 9 setup swaps and left -16.6 ps. The final stage (239 s) and the GDS stage ran, and ``make signoff`` went on to ``signoff`` and the own checks at about 08:45 UTC. With routing violations and a setup miss in its database this layout cannot pass sign-off; the command's routing check was still running at 09:20 UTC, when this record was written.
+
+By then ``signoff run signoff/ldm_demapper.toml -j 12`` (signoff-9) had passed 20 checks, among them bench (15 of 15, the order run included), mutants, gatesim, equiv, lvs, drc, electrical, power, ir and rtl, and failed one::
+
+    FAIL  slack        35 of 36 items passed, 1295 s
+            fail setup/func/SS: -0.016558 ns (at least 0), lanes[1].lane.slot_ready[1]$_SDFF_PN0_/QN to lanes[1].lane.stage1_metric[225]$_DFF_P_/D; 3 of 48241 endpoints miss, by 0.02691 ns in all
+
+The drc check passed with the router's 3,838 markers in the layout; the command notes that its deck ran on 96 of the die's 480 windows, so that pass does not show that the markers are gone. The routing check reads the router's markers, and its verdict was still to come.
