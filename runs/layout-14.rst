@@ -50,4 +50,12 @@ By then ``signoff run signoff/ldm_demapper.toml -j 12`` (signoff-9) had passed 2
     FAIL  slack        35 of 36 items passed, 1295 s
             fail setup/func/SS: -0.016558 ns (at least 0), lanes[1].lane.slot_ready[1]$_SDFF_PN0_/QN to lanes[1].lane.stage1_metric[225]$_DFF_P_/D; 3 of 48241 endpoints miss, by 0.02691 ns in all
 
-The drc check passed with the router's 3,838 markers in the layout; the command notes that its deck ran on 96 of the die's 480 windows, so that pass does not show that the markers are gone. The routing check reads the router's markers, and its verdict was still to come.
+The drc check passed with the router's 3,838 markers in the layout; the command notes that its deck ran on 96 of the die's 480 windows, so that pass does not show that the markers are gone. The command ended at 09:45 UTC::
+
+    PASS  routing      6 of 6 items passed, 3291 s
+    FAIL  record       14 of 16 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_overtaken_max
+            fail setup_slack_ns: -0.016558, recorded as 0.009828 (within 0.0201)
+    SIGNOFF FAIL ldm_demapper (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The routing check passed although the router's report lists 3,838 markers; the two reports have not been compared. The record check fails on the setup figure and on the order run's new figure ``bench_overtaken_max`` (6), which ``runs/signoff.csv`` does not hold because no signed-off run has written it yet. Power read 64.0 mW, cell area 22,111 um2 and FF hold +3.2 ps. The own checks were not read before this record was written.
