@@ -54,12 +54,24 @@ set eco_skew_buffer BUFx3_ASAP7_75t_SL
 set skew_buffers [eco_skew_buffers core_clk ss $eco_skew_limit $eco_skew_margin $eco_skew_buffer 2 $out_dir/eco.spef $routed]
 
 # slew
-# The margin is that of the stages before routing (flow/settings.tcl), because the ECO's route may
-# route every signal net afresh (flow/eco_route.tcl): in eco-9f that route took a net of 55 loads,
-# under the limit on the ECO's extraction with the former 10% margin, to 323.5 ps at FF.
+# The nets with a pin over the limit on the routed extraction get a buffer for every group of their
+# loads, placed at the group's centre (flow/eco_procs.tcl, eco_slew_buffers). In layout run 14 the
+# extraction had 75 pins over the limit at SS on 4 nets of 45 to 130 loads, each behind one buffer of
+# the placement stage; repair_design, run first then, timed every net it buffered on a placement
+# estimate, inserted 175 buffers in 143 nets, and the split of its new nets added 403 more, 578 cells
+# and 767 nets to route for 4 nets. repair_design now runs only on what the split leaves over the
+# limit, with the margin of the stages before routing (flow/settings.tcl), because the ECO's route
+# may route every signal net afresh (flow/eco_route.tcl): in eco-9f that route took a net of 55
+# loads, under the limit on the ECO's extraction with the former 10% margin, to 323.5 ps at FF.
+set eco_slew_group 16
+set eco_slew_buffer BUFx4f_ASAP7_75t_SL
+# One round: a second one would read the split nets on stale parasitics before the refresh below.
+set slew_buffers [eco_slew_buffers $eco_slew_group $eco_slew_buffer 1]
+eco_refresh_parasitics $out_dir/eco.spef $routed
 set eco_slew_rounds 3
 set eco_slew_margin $slew_margin
 set over [expr {[llength [eco_slew_pins ss]] + [llength [eco_slew_pins ff]]}]
+puts [format "eco slew: %d buffers split the nets over the limit, %d pins over the limit at SS and FF after" $slew_buffers $over]
 for {set round 1} {$round <= $eco_slew_rounds && $over > 0} {incr round} {
   repair_design -slew_margin $eco_slew_margin -cap_margin 10
   set previous $over
@@ -67,12 +79,6 @@ for {set round 1} {$round <= $eco_slew_rounds && $over > 0} {incr round} {
   puts [format "eco slew round %d: %d pins over the limit at SS and FF before, %d after" $round $previous $over]
   if {$over >= $previous} { break }
 }
-
-# repair_design finds these nets but leaves some of the longest ones as they are, because its own
-# wire model reads them under the limit. Those get a buffer for every group of their loads.
-set eco_slew_group 16
-set eco_slew_buffer BUFx4f_ASAP7_75t_SL
-set slew_buffers [eco_slew_buffers $eco_slew_group $eco_slew_buffer 3]
 eco_refresh_parasitics $out_dir/eco.spef $routed
 # The ECO's route can push a net of many loads over the limit (flow/eco_procs.tcl,
 # eco_slew_near_buffers). The limit is the libraries' default max transition, the command's.
@@ -88,12 +94,17 @@ puts [lindex $lines end]
 # repair_timing judges a resized driver on a placement estimate of its net, which read 0.2 ps where
 # the net's extraction gave -38.8 ps (eco-3). Each round is therefore judged again on the extraction,
 # and a round that leaves WNS worse there is undone.
+# The rounds aim at a margin over zero for the detailed route of the new and resized nets: in layout
+# run 14 the threshold swaps of flow/eco.tcl left +1.8 ps on a path whose cells were all SLVT already
+# (lanes[1].lane.slot_ready[1] to stage1_metric[225], a chain of six buffers of 15 to 54 loads), and
+# the ECO's route took it to -16.5 ps.
 set eco_setup_rounds 5
+set eco_setup_target 10.0
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-for {set round 1} {$round <= $eco_setup_rounds && $wns < 0} {incr round} {
+for {set round 1} {$round <= $eco_setup_rounds && $wns < $eco_setup_target} {incr round} {
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters $inst [[$inst getMaster] getName] }
-  repair_timing -setup -sequence sizeup -setup_margin 0 -max_passes 4 -skip_last_gasp
+  repair_timing -setup -sequence sizeup -setup_margin $eco_setup_target -max_passes 4 -skip_last_gasp
   set estimated [sta::time_sta_ui [sta::worst_slack_cmd max]]
   eco_refresh_parasitics $out_dir/eco.spef $routed
   set previous $wns
