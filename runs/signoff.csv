@@ -1,5 +1,6 @@
 name,figure,value
 ldm_demapper,bench_cycles_per_cell,49.86
+ldm_demapper,bench_overtaken_max,6
 ldm_demapper,cell_area_um2,21810.1
 ldm_demapper,core_area_um2,46235.7
 ldm_demapper,die_area_um2,47173.2
