@@ -59,3 +59,27 @@ The drc check passed with the router's 3,838 markers in the layout; the command 
     SIGNOFF FAIL ldm_demapper (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The routing check passed although the router's report lists 3,838 markers; the two reports have not been compared. The record check fails on the setup figure and on the order run's new figure ``bench_overtaken_max`` (6), which ``runs/signoff.csv`` does not hold because no signed-off run has written it yet. Power read 64.0 mW, cell area 22,111 um2 and FF hold +3.2 ps. The own checks were not read before this record was written.
+
+The ECO stage of 3e11327 on this run's route database (eco-14b)
+---------------------------------------------------------------
+
+Run eco-14b is ``make signoff`` of a clone of commit fdb9642 (the ECO stage of 3e11327) whose build folder is a copy of this run's, started at 14:34 UTC. Every stage through the route stage read as up to date by the content of its inputs, and the ECO stage ran again at 14 threads. It is not a run from a clean checkout, and it was stopped at 16:09 UTC in the second pass of the ECO's full reroute, so it has no sign-off.
+
+Commit 3e11327 changes the ECO's slew step. The routed extraction of this run has its 75 pins over the slew limit at SS on 4 nets of 45 to 130 loads (``net8615``, 130 loads behind ``place8615``, a BUFx10; ``net4683``, 86; ``net9027``, 71; ``net4557``, 45), each behind one buffer of the placement stage. In eco-14 the stage ran ``repair_design`` first, which inserted 175 buffers in 143 nets, and then split every one of its new nets of more than 16 loads (403 buffers). The stage now splits the nets with a pin over the limit first and runs ``repair_design`` only on what is left over it. Its sizing rounds, judged on the extraction, now aim at +10 ps instead of 0.
+
+What the stage printed, with the same threshold swaps and skew buffers as eco-14::
+
+    eco slew buffers round 1: 3 nets with a pin over the limit, 26 buffers, pins over the limit after 0 at SS and 0 at FF
+    eco slew near the limit: 0 nets of more than 16 loads added by the ECO, 20 within 10% of 320 ps, 90 buffers
+    eco setup round 1: WNS -2.9 ps on the extraction (15.2 ps on estimates, 1.8 ps before)
+    eco setup round 1 undone: 1 cells back to their masters, WNS 1.8 ps
+    hold     setup WNS     1.8 ps TNS       0.0 ps endpoints     0  hold ss   23.7 ps  hold ff    5.2 ps  slew ss    0  slew ff    0
+    threshold swaps 108; cells added 137 (2 skew, 116 slew and 1 hold buffers by insert_buffer), resized 0, moved 0; nets to route 180
+
+``repair_design`` did not run, since the split left no pin over the limit. The ECO added 137 cells and left 180 nets to route, against 599 cells and 767 nets in eco-14. The one sizing round read +15.2 ps on its estimates and -2.9 ps on the extraction, so it was undone, and setup before the route stays +1.8 ps on the same all-SLVT path as in eco-14.
+
+The targeted route ran pin access in 6 min 33 s and stopped in its first pass on the same pin as in eco-14::
+
+    [ERROR DRT-1231] Pin ring.table_entry\[158\]$_SDFFE_PN0P_/SE does not have access point
+
+The two ECO inputs share the route stage's database but differ by 462 added cells, and both stops are on this pin. In the route stage's final DEF the pin is one of 70 loads of ``net24842``, a branch of the scan enable tree behind ``wire24842``. A one-off OpenROAD session on this run's ``eco_placed.odb`` read it as one of 39 loads of ``net24842``, now driven by ``load_slew24843``. So the ECO's slew split touched that net, and it was among the nets to route. Why its pin has no access point has not been found. The full reroute that followed read 64,015 violations after its first pass (20 min 53 s, peak 47,058 MB) and 11,591 after its second, against 66,980 and 14,262 in eco-14 and 46,363 and 9,499 in eco-11. It was stopped in its third pass. Whether it converges with the smaller ECO is not known.
