@@ -63,7 +63,7 @@ The routing check passed although the router's report lists 3,838 markers; the t
 The ECO stage of 3e11327 on this run's route database (eco-14b)
 ---------------------------------------------------------------
 
-Run eco-14b is ``make signoff`` of a clone of commit fdb9642 (the ECO stage of 3e11327) whose build folder is a copy of this run's, started at 14:34 UTC. Every stage through the route stage read as up to date by the content of its inputs, and the ECO stage ran again at 14 threads. It is not a run from a clean checkout, and it was stopped at 16:09 UTC in the second pass of the ECO's full reroute, so it has no sign-off.
+Run eco-14b is ``make signoff`` of a clone of commit fdb9642 (the ECO stage of 3e11327) whose build folder is a copy of this run's, started at 14:34 UTC. Every stage through the route stage read as up to date by the content of its inputs, and the ECO stage ran again at 14 threads. It is not a run from a clean checkout, and it was stopped at 16:09 UTC in the third pass of the ECO's full reroute, so it has no sign-off.
 
 Commit 3e11327 changes the ECO's slew step. The routed extraction of this run has its 75 pins over the slew limit at SS on 4 nets of 45 to 130 loads (``net8615``, 130 loads behind ``place8615``, a BUFx10; ``net4683``, 86; ``net9027``, 71; ``net4557``, 45), each behind one buffer of the placement stage. In eco-14 the stage ran ``repair_design`` first, which inserted 175 buffers in 143 nets, and then split every one of its new nets of more than 16 loads (403 buffers). The stage now splits the nets with a pin over the limit first and runs ``repair_design`` only on what is left over it. Its sizing rounds, judged on the extraction, now aim at +10 ps instead of 0.
 

@@ -2,7 +2,7 @@
 
 `ldm_demapper` is the joint MIMO layered-division-multiplexing demapper of a terrestrial TV demodulator, built as an ASAP7 hard macro at 995.328 MHz. For each cell of two cross-polarized streams it runs a prior-weighted sorted-enumeration sphere search over a four-level real tree (core QPSK or 16QAM superposed on enhanced 16QAM or 64QAM) in two six-slot search lanes, and sends extrinsic 8-bit LLRs for both layers. Cells and priors are held in ping-pong tiles of eight SRAM macros. Configuration comes over a 100 MHz register ring.
 
-Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `doc/release.rst`. Its layout was built by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` (the same build inputs) in an empty build folder, and `signoff` gave SIGNOFF PASS with the release bars on it (layout run 8 and signoff-5, `runs/layout-8.rst`): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met and `make signoff` ends with an error: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%. The commits after the release add a clock skew step to the ECO stage, bound synthesis buffering at 16 loads, copy each lane's result valid register 21 times for the output unit's lane select (`43eb57c`), and route every signal net afresh in the ECO stage when the route of its repaired nets stops on a pin without an access point (DRT-1231, `652cab4`). The latest complete run is layout run 12 (`runs/layout-12.rst`): one `make signoff` from a clean checkout of commit `a40c856`, which sizes every leaf clock driver by its load, in an empty build folder, which ended in 4 h 05 min with nothing done by hand. `signoff` gave SIGNOFF FAIL (signoff-7): 28 checks passed, among them `clocks` (worst register clock pin slew at TT 51.6 ps against 67.2 ps in layout run 11), slack in both modes at every corner (setup +29.0 ps at SS, hold +5.1 ps at FF), routing with no marker, drc, lvs, ir, power and record, and one failed, `electrical`, on 9 pins of one net of 54 loads over the 320 ps slew limit at FF (worst 324.8 ps), a net that the ECO stage's slew repair made and timed on a placement estimate. All five own checks passed on that layout (skew 75.0 ps and insertion 314.5 ps at SS, starting utilization 54.2%). Commit `8b65b2c` makes the ECO stage split such nets; its ECO stage and sign-off, run on a copy of layout run 12's build folder rather than from a clean checkout (eco-12b, signoff-8), gave SIGNOFF PASS with 29 checks passed and every own check passing. `signoff/pending` is empty; no layout from a clean checkout of a commit after the release has given SIGNOFF PASS yet. Commit `a014283` changes the RTL (the output unit serves the lanes in turn), so layout run 12 and signoff-8 are of the RTL before it. Layout run 13, `make signoff` of `ada5fa4` from a clean checkout, stopped in the tree stage on a gate copy name that the placement stage had taken (`runs/layout-13.rst`), which `9d4554b` mends. Layout run 14, `make signoff` of `9d4554b` from a clean checkout (`runs/layout-14.rst`), read +15.4 ps of setup at global route and -20.6 ps on the routed extraction, which the ECO stage's threshold swaps took to +1.8 ps; its targeted route stopped on DRT-1231, and the full reroute that the stage then made ended after its 20 passes with 3,838 router violations, half of them on nets of the ECO's slew split, and setup -16.6 ps on 3 endpoints; `signoff` on it (signoff-9) gave SIGNOFF FAIL with 27 checks passed, routing among them, failing `slack` on that setup miss and `record` on that figure and on the order run's new figure, which `runs/signoff.csv` does not yet hold. Commit `3e11327` cuts the ECO stage's slew repair to the nets over the limit. Its ECO stage on a copy of layout run 14's build folder (eco-14b) added 137 cells where layout run 14 added 599, and reached its detailed route with setup +1.8 ps. Its targeted route stopped on DRT-1231 on the same pin, and it was stopped in the second pass of its full reroute, with no sign-off. The RTL of `a014283` therefore has no signed-off layout, and the latest signed-off layout is the release's.
+Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `doc/release.rst`. Its layout was built by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` (the same build inputs) in an empty build folder, and `signoff` gave SIGNOFF PASS with the release bars on it (layout run 8 and signoff-5, `runs/layout-8.rst`): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met and `make signoff` ends with an error: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%. The commits after the release add a clock skew step to the ECO stage, bound synthesis buffering at 16 loads, copy each lane's result valid register 21 times for the output unit's lane select (`43eb57c`), and route every signal net afresh in the ECO stage when the route of its repaired nets stops on a pin without an access point (DRT-1231, `652cab4`). The latest complete run is layout run 12 (`runs/layout-12.rst`): one `make signoff` from a clean checkout of commit `a40c856`, which sizes every leaf clock driver by its load, in an empty build folder, which ended in 4 h 05 min with nothing done by hand. `signoff` gave SIGNOFF FAIL (signoff-7): 28 checks passed, among them `clocks` (worst register clock pin slew at TT 51.6 ps against 67.2 ps in layout run 11), slack in both modes at every corner (setup +29.0 ps at SS, hold +5.1 ps at FF), routing with no marker, drc, lvs, ir, power and record, and one failed, `electrical`, on 9 pins of one net of 54 loads over the 320 ps slew limit at FF (worst 324.8 ps), a net that the ECO stage's slew repair made and timed on a placement estimate. All five own checks passed on that layout (skew 75.0 ps and insertion 314.5 ps at SS, starting utilization 54.2%). Commit `8b65b2c` makes the ECO stage split such nets; its ECO stage and sign-off, run on a copy of layout run 12's build folder rather than from a clean checkout (eco-12b, signoff-8), gave SIGNOFF PASS with 29 checks passed and every own check passing. `signoff/pending` is empty; no layout from a clean checkout of a commit after the release has given SIGNOFF PASS yet. Commit `a014283` changes the RTL (the output unit serves the lanes in turn), so layout run 12 and signoff-8 are of the RTL before it. Layout run 13, `make signoff` of `ada5fa4` from a clean checkout, stopped in the tree stage on a gate copy name that the placement stage had taken (`runs/layout-13.rst`), which `9d4554b` mends. Layout run 14, `make signoff` of `9d4554b` from a clean checkout (`runs/layout-14.rst`), read +15.4 ps of setup at global route and -20.6 ps on the routed extraction, which the ECO stage's threshold swaps took to +1.8 ps; its targeted route stopped on DRT-1231, and the full reroute that the stage then made ended after its 20 passes with 3,838 router violations, half of them on nets of the ECO's slew split, and setup -16.6 ps on 3 endpoints; `signoff` on it (signoff-9) gave SIGNOFF FAIL with 27 checks passed, routing among them, failing `slack` on that setup miss and `record` on that figure and on the order run's new figure, which `runs/signoff.csv` does not yet hold. Commit `3e11327` cuts the ECO stage's slew repair to the nets over the limit. Its ECO stage on a copy of layout run 14's build folder (eco-14b) added 137 cells where layout run 14 added 599, and reached its detailed route with setup +1.8 ps. Its targeted route stopped on DRT-1231 on the same pin, and it was stopped in the third pass of its full reroute, with no sign-off. The RTL of `a014283` therefore has no signed-off layout, and the latest signed-off layout is the release's.
 
 ![routed layout of the release, layout run 8 (commit ca1a3d5)](doc/layout.png)
 
