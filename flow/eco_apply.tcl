@@ -127,6 +127,19 @@ for {set round 1} {$round <= $eco_setup_rounds && $wns < $eco_setup_target} {inc
 lappend lines [eco_timing_line setup]
 puts [lindex $lines end]
 
+# useful skew
+# In layout run 14 the worst path after the threshold swaps ran through cells that were all SLVT, and
+# sizing, judged on the extraction, made it worse (eco-14b), so the registers that capture the paths
+# under the target get their clock later by one buffer where hold, the paths that they launch and the
+# skew limit allow (flow/eco_procs.tcl, eco_setup_skew). A BUFx3 is taken as 20 ps for those tests
+# (it added 15.0 ps to three register clock pins at SS on placement estimates of layout run 15's tree
+# stage), and hold at the register's inputs must keep 10 ps over that; skew and hold are read again
+# once the buffers stand.
+set useful_buffers [eco_setup_skew core_clk $eco_setup_target $eco_skew_limit $eco_skew_margin 10.0 20.0 \
+  $eco_skew_buffer 8 $out_dir/eco.spef $routed]
+lappend lines [eco_timing_line skew]
+puts [lindex $lines end]
+
 # hold
 # repair_timing can leave a few endpoints in every round (RSZ-0064), so a buffer is put in front of
 # each endpoint that it leaves under the margin. insert_buffer crashes without -buffer_name and
@@ -185,8 +198,8 @@ foreach kind {added resized moved swapped} {
   }
 }
 close $report
-lappend lines [format "threshold swaps %d; cells added %d (%d skew, %d slew and %d hold buffers by insert_buffer), resized %d, moved %d; nets to route %d" \
-  $swaps [llength [dict get $changes added]] $skew_buffers $slew_buffers $hold_buffers [llength [dict get $changes resized]] \
+lappend lines [format "threshold swaps %d; cells added %d (%d skew, %d useful skew, %d slew and %d hold buffers by insert_buffer), resized %d, moved %d; nets to route %d" \
+  $swaps [llength [dict get $changes added]] $skew_buffers $useful_buffers $slew_buffers $hold_buffers [llength [dict get $changes resized]] \
   [llength [dict get $changes moved]] [dict size $touched]]
 set handle [open ${reports}_summary.txt a]
 puts $handle [join $lines \n]

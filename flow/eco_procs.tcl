@@ -546,3 +546,186 @@ proc eco_skew_buffers {clock scene limit margin buffer rounds spef routed} {
   }
   return $total
 }
+# Moves an instance along its row to the nearest free place within max_sites sites, nearest first,
+# and returns the shift in sites, or 0 if no place is free. The ECO's route can stop on DRT-1231 on
+# a pin of a cell that stands where it stood in the route stage (flow/eco_route.tcl); a shift of a
+# site or two changes the cell's offset to the routing tracks, and with it the access points that
+# the router computes for it.
+proc eco_nudge {inst max_sites} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set width [expr {[$box xMax] - $x0}]
+  set row_box ""
+  set site_width 0
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    if {[$rb yMin] == $y0 && [$rb xMin] <= $x0 && [$rb xMax] >= $x0 + $width} {
+      set row_box $rb
+      set site_width [[$row getSite] getWidth]
+      break
+    }
+  }
+  if {$row_box eq ""} { return 0 }
+  set reach [expr {($max_sites + 1) * $site_width}]
+  set neighbours {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} { continue }
+    set ob [$other getBBox]
+    if {[$ob yMax] <= $y0 || [$ob yMin] >= [$box yMax]} { continue }
+    if {[$ob xMax] <= $x0 - $reach || [$ob xMin] >= $x0 + $width + $reach} { continue }
+    lappend neighbours [list [$ob xMin] [$ob xMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { continue }
+    set ob [$blockage getBBox]
+    if {[$ob yMax] <= $y0 || [$ob yMin] >= [$box yMax]} { continue }
+    lappend neighbours [list [$ob xMin] [$ob xMax]]
+  }
+  for {set step 1} {$step <= $max_sites} {incr step} {
+    foreach shift [list $step [expr {-$step}]] {
+      set x [expr {$x0 + $shift * $site_width}]
+      if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} { continue }
+      set free 1
+      foreach span $neighbours {
+        lassign $span low high
+        if {$high > $x && $low < $x + $width} { set free 0; break }
+      }
+      if {!$free} { continue }
+      set origin [$inst getOrigin]
+      $inst setOrigin [expr {[lindex $origin 0] + $shift * $site_width}] [lindex $origin 1]
+      return $shift
+    }
+  }
+  return 0
+}
+# The worst setup slack at any data input of a register: the largest delay that its clock can take.
+proc eco_register_input_hold {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} { continue }
+    set slack [eco_worst $pin min]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc eco_register_output_setup {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    if {[get_property $pin direction] ne "output"} { continue }
+    set slack [eco_worst $pin max]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+# Useful skew: the registers that capture the setup endpoints under the target get their clock
+# through one more buffer, grouped by their leaf driver, where the delay leaves the clock's latest
+# arrival and skew at SS as they are, hold at every input of the register over the guard, and setup
+# of the paths that the register launches over the target. Each buffer's delay is taken as delay ps
+# for those tests. Buffers that leave the worst setup slack no better, or the hold or skew tests
+# failing once timed, are taken out again, with their sinks on the net that they had.
+proc eco_setup_skew {clock target skew_limit skew_margin hold_guard delay buffer max_buffers spef routed} {
+  set block [ord::get_db_block]
+  set sinks [eco_clock_sinks $clock ss]
+  set first [lindex $sinks 0 0]
+  set last [lindex $sinks end 0]
+  set ceiling [expr {min($last, $first + $skew_limit - $skew_margin)}]
+  set groups [dict create]
+  set refused [dict create arrival 0 hold 0 launch 0 clock 0]
+  set endpoints 0
+  set late {}
+  # A path end is freed by the next path search, so the endpoints are read first.
+  set endpoint_pins [lmap path_end [find_timing_paths -path_delay max -scenes ss -slack_max $target -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    get_property $path_end endpoint
+  }]
+  foreach endpoint $endpoint_pins {
+    incr endpoints
+    set inst [$endpoint instance]
+    set clock_pin {}
+    foreach pin [get_pins -quiet -of_objects $inst] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} { lappend clock_pin $pin }
+    }
+    set ref [get_property $inst ref_name]
+    if {[llength $clock_pin] != 1 || !([string match *DFF* $ref] || [string match SDF* $ref])} {
+      dict incr refused clock
+      continue
+    }
+    set arrival [eco_clock_arrival $clock_pin $clock ss]
+    if {$arrival eq "" || $arrival + $delay > $ceiling} {
+      dict incr refused arrival
+      if {$arrival ne ""} { lappend late [expr {$arrival - $ceiling}] }
+      continue
+    }
+    if {[eco_register_input_hold $inst] < $hold_guard + $delay} { dict incr refused hold; continue }
+    if {[eco_register_output_setup $inst] < $target + $delay} { dict incr refused launch; continue }
+    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+    if {[llength $driver] != 1} { dict incr refused clock; continue }
+    dict set groups [get_full_name $driver] [get_full_name $clock_pin] $clock_pin
+  }
+  set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_before [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
+  set inserted {}
+  dict for {driver pins} $groups {
+    if {[llength $inserted] >= $max_buffers} { break }
+    set xs {}
+    set ys {}
+    dict for {name pin} $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set index [expr {[llength $inserted] + 1}]
+    set net [[[sta::sta_to_db_pin [lindex [dict values $pins] 0]] getNet] getName]
+    insert_buffer -buffer_cell $buffer -load_pins [dict values $pins] \
+      -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+      -buffer_name eco_useful_$index -net_name eco_useful_net_$index
+    set names [lmap pin [dict values $pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    # insert_buffer appends a number to the names that it is given
+    set new_net [[sta::sta_to_db_pin [lindex [dict values $pins] 0]] getNet]
+    lappend inserted [list [[[$new_net getFirstOutput] getInst] getName] $net $names]
+  }
+  eco_refresh_parasitics $spef $routed
+  set after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set sinks [eco_clock_sinks $clock ss]
+  set skew [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+  set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
+  puts [format "eco useful skew: %d endpoints under %.1f ps, %d registers on %d drivers (refused: %s), %d buffers; WNS %.1f to %.1f ps, skew %.1f ps at SS, worst hold %.1f ps" \
+    $endpoints $target [tcl::mathop::+ 0 {*}[lmap {driver pins} $groups {dict size $pins}]] [dict size $groups] $refused \
+    [llength $inserted] $before $after $skew $hold]
+  if {[llength $late]} {
+    puts [format "eco useful skew: clock arrivals of the registers refused on arrival, against the ceiling of %.1f ps: %s" \
+      $ceiling [join [lmap value [lrange [lsort -real $late] 0 9] {format %+.1f $value}] { }]]
+  }
+  if {[llength $inserted] == 0 || ($after > $before && $skew <= $skew_limit - $skew_margin && $hold >= min($hold_guard, $hold_before))} {
+    return [llength $inserted]
+  }
+  # take the buffers out again
+  eco_unbuffer $inserted
+  eco_refresh_parasitics $spef $routed
+  puts [format "eco useful skew undone: WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  return 0
+}
+# Takes out buffers that insert_buffer put in front of some loads of a net: each entry is the buffer's
+# name, the name of the net that its loads had, and the names of those loads' pins.
+proc eco_unbuffer {inserted} {
+  set block [ord::get_db_block]
+  foreach entry $inserted {
+    lassign $entry name net pins
+    set db_net [$block findNet $net]
+    if {$db_net eq "NULL"} { error "eco_unbuffer: no net $net" }
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} { error "eco_unbuffer: no pin $pin" }
+      $iterm disconnect
+      $iterm connect $db_net
+    }
+    set inst [$block findInst $name]
+    set out_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+  }
+}

@@ -23,13 +23,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # When the repairs of flow/eco_apply.tcl touched no net (threshold swaps only, whose views share
 # outline, pins and obstructions), every wire of the route stage stands and the router is not run:
 # on this die its first pass alone takes about 15 minutes, whatever the number of nets to route.
-# On a routed block the router can stop with DRT-1231 (a pin without an access point) on a pin whose
-# net no repair touched and whose wires stand. In layout run 9 it did so on scan enable pins of
-# flip-flops with no new cell beside them, and in eco-9t destroying the named nets' wires did not
-# converge: each new attempt stopped on other such pins. In eco-9f the router, given the same
-# database with every signal wire destroyed and the global route's guides kept, routed the whole
-# block to no violation. So the first attempt routes the repaired nets only and, if it stops on
-# DRT-1231, the second routes every signal net afresh.
+# On a routed block the router can stop with DRT-1231 (a pin without an access point). In layout run 9
+# it did so on scan enable pins of flip-flops with no new cell beside them, and in eco-9t destroying
+# the named nets' wires did not converge: each new attempt stopped on other such pins. In layout run
+# 14 and in eco-14b, two ECOs on the same routed database, it stopped on the same scan enable pin,
+# once with the pin's net untouched and once with that net among the nets to route, so the pin and
+# not its net decides. In eco-9f and in layout run 11 the router, given the database with every signal
+# wire destroyed and the global route's guides kept, routed the whole block to no violation; but that
+# route moves every path (eco-14: setup +1.8 ps before it, -16.5 ps after). So the first attempt
+# routes the repaired nets only. If it stops on DRT-1231, each named cell is moved along its row to
+# the nearest free place within a few sites (flow/eco_procs.tcl, eco_nudge), which changes its offset
+# to the routing tracks, the wires of its nets are destroyed, the global route of those nets is made
+# again, and the repaired nets are routed again. That is tried at most eco_nudge_attempts times; then
+# every signal net is routed afresh.
 set handle [open $out_dir/eco_route_nets.txt]
 set nets_to_route [string trim [read $handle]]
 close $handle
@@ -37,11 +43,23 @@ if {![string is integer -strict $nets_to_route]} {
   error "ECO route: unreadable net count '$nets_to_route' in $out_dir/eco_route_nets.txt"
 }
 set eco_route_iterations 20
-set eco_route_attempts [expr {$nets_to_route > 0 ? 2 : 0}]
+set eco_nudge_attempts 2
+set eco_nudge_sites 8
+set eco_route_attempts [expr {$nets_to_route > 0 ? $eco_nudge_attempts + 2 : 0}]
 if {$nets_to_route == 0} {
   puts "eco route: no net to route, the detailed router is not run"
 }
 set eco_route_mode "repaired nets"
+set nudged [dict create]
+set stage_log [file join $out_dir logs eco.log]
+set seen_pins [dict create]
+if {[file readable $stage_log]} {
+  set handle [open $stage_log]
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
+    dict set seen_pins $pin 1
+  }
+  close $handle
+}
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   puts "eco route attempt $attempt: $eco_route_mode"
   # tee runs its command as a list of words, with no substitution
@@ -54,18 +72,49 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   set failed [catch {tee -variable route_log $route} message]
   if {!$failed} { break }
   # The router raises DRT-1231 in its worker threads, and in layout run 9 the captured output held
-  # no such line while the stage log did, so the stage log is read as well.
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  set stage_log [file join $out_dir logs eco.log]
+  # no such line while the stage log did, so the stage log is read as well; pins that the log named
+  # before this session started are left out.
+  set pins [dict create]
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    dict set pins $pin 1
+  }
   if {[file readable $stage_log]} {
     set handle [open $stage_log]
-    set stage_text [read $handle]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
+      if {![dict exists $seen_pins $pin]} { dict set pins $pin 1 }
+    }
     close $handle
-    lappend pins {*}[regexp -all -inline {Pin (\S+) does not have access point} $stage_text]
   }
-  puts "eco route attempt $attempt: $message, [string length $route_log] characters captured, [expr {[llength $pins] / 2}] pin lines without access point"
-  if {$message ne "DRT-1231" || $attempt == $eco_route_attempts} {
+  puts "eco route attempt $attempt: $message, [string length $route_log] characters captured, pins without access point: [dict keys $pins]"
+  if {$message ne "DRT-1231" || $attempt == $eco_route_attempts || $eco_route_mode eq "every signal net"} {
     error "ECO detailed route failed: $message"
+  }
+  # the cells of the named pins that have not been moved yet
+  set cells [dict create]
+  foreach pin [dict keys $pins] {
+    # the router prints the instance's name as the database holds it, brackets escaped
+    set name [join [lrange [split $pin /] 0 end-1] /]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "ECO route: no instance $name for the pin $pin" }
+    if {![dict exists $nudged $name]} { dict set cells $name $inst }
+  }
+  if {$attempt <= $eco_nudge_attempts && [dict size $cells] > 0} {
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+    global_route -start_incremental
+    set moved {}
+    dict for {name inst} $cells {
+      set shift [eco_nudge $inst $eco_nudge_sites]
+      if {$shift == 0} { continue }
+      dict set nudged $name $shift
+      lappend moved $name
+    }
+    set destroyed [eco_destroy_wires [eco_cell_nets $moved]]
+    global_route -end_incremental
+    puts "eco route attempt $attempt: DRT-1231, [llength $moved] of [dict size $cells] cells moved ([join [lmap name $moved {format "%s by %d sites" $name [dict get $nudged $name]}] {, }]), wires of $destroyed nets destroyed"
+    if {[llength $moved] > 0} {
+      set eco_route_mode "repaired nets, [dict size $nudged] cells moved"
+      continue
+    }
   }
   set all [dict create]
   foreach net [$block getNets] {
@@ -77,6 +126,7 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
 }
 set handle [open ${reports}_summary.txt a]
 puts $handle "detailed route: [expr {$eco_route_attempts == 0 ? {not run} : "$eco_route_mode, attempt $attempt"}]"
+dict for {name shift} $nudged { puts $handle "moved for pin access: $name by $shift sites" }
 close $handle
 
 # fill
@@ -92,7 +142,10 @@ check_placement -verbose
 set changes [eco_compare $placed]
 set wrong {}
 foreach kind {added removed resized moved swapped} {
-  foreach name [dict get $changes $kind] { lappend wrong "$name $kind" }
+  foreach name [dict get $changes $kind] {
+    if {$kind eq "moved" && [dict exists $nudged $name]} { continue }
+    lappend wrong "$name $kind"
+  }
 }
 if {[llength $wrong]} {
   error "ECO routing changed cells: [llength $wrong], first [lrange $wrong 0 4]"
