@@ -2,7 +2,7 @@
 
 `ldm_demapper` is the joint MIMO layered-division-multiplexing demapper of a terrestrial TV demodulator, built as an ASAP7 hard macro at 995.328 MHz. For each cell of two cross-polarized streams it runs a prior-weighted sorted-enumeration sphere search over a four-level real tree (core QPSK or 16QAM superposed on enhanced 16QAM or 64QAM) in two six-slot search lanes, and sends extrinsic 8-bit LLRs for both layers. Cells and priors are held in ping-pong tiles of eight SRAM macros. Configuration comes over a 100 MHz register ring.
 
-Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `doc/release.rst`. Its layout was built by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` (the same build inputs) in an empty build folder, and `signoff` gave SIGNOFF PASS with the release bars on it (layout run 8 and signoff-5, `runs/layout-8.rst`): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met and `make signoff` ends with an error: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%. The commits after the release add a clock skew step to the ECO stage, bound synthesis buffering at 16 loads, copy each lane's result valid register 21 times for the output unit's lane select (`43eb57c`), and route every signal net afresh in the ECO stage when the route of its repaired nets stops on a pin without an access point (DRT-1231, `652cab4`). The latest complete run is layout run 12 (`runs/layout-12.rst`): one `make signoff` from a clean checkout of commit `a40c856`, which sizes every leaf clock driver by its load, in an empty build folder, which ended in 4 h 05 min with nothing done by hand. `signoff` gave SIGNOFF FAIL (signoff-7): 28 checks passed, among them `clocks` (worst register clock pin slew at TT 51.6 ps against 67.2 ps in layout run 11), slack in both modes at every corner (setup +29.0 ps at SS, hold +5.1 ps at FF), routing with no marker, drc, lvs, ir, power and record, and one failed, `electrical`, on 9 pins of one net of 54 loads over the 320 ps slew limit at FF (worst 324.8 ps), a net that the ECO stage's slew repair made and timed on a placement estimate. All five own checks passed on that layout (skew 75.0 ps and insertion 314.5 ps at SS, starting utilization 54.2%). Commit `8b65b2c` makes the ECO stage split such nets; its ECO stage and sign-off, run on a copy of layout run 12's build folder rather than from a clean checkout (eco-12b, signoff-8), gave SIGNOFF PASS with 29 checks passed and every own check passing. `signoff/pending` is empty; no layout from a clean checkout of a commit after the release has given SIGNOFF PASS yet. Commit `a014283` changes the RTL (the output unit serves the lanes in turn), so layout run 12 and signoff-8 are of the RTL before it. Layout run 13, `make signoff` of `ada5fa4` from a clean checkout, stopped in the tree stage on a gate copy name that the placement stage had taken (`runs/layout-13.rst`), which `9d4554b` mends. Layout run 14, `make signoff` of `9d4554b` from a clean checkout (`runs/layout-14.rst`), read +15.4 ps of setup at global route and -20.6 ps on the routed extraction, which the ECO stage's threshold swaps took to +1.8 ps; its targeted route stopped on DRT-1231, and the full reroute that the stage then made ended after its 20 passes with 3,838 router violations, half of them on nets of the ECO's slew split, and setup -16.6 ps on 3 endpoints; `signoff` on it (signoff-9) gave SIGNOFF FAIL with 27 checks passed, routing among them, failing `slack` on that setup miss and `record` on that figure and on the order run's new figure, which `runs/signoff.csv` does not yet hold. Commit `3e11327` cuts the ECO stage's slew repair to the nets over the limit. Its ECO stage on a copy of layout run 14's build folder (eco-14b) added 137 cells where layout run 14 added 599, and reached its detailed route with setup +1.8 ps. Its targeted route stopped on DRT-1231 on the same pin, and it was stopped in the third pass of its full reroute, with no sign-off. The RTL of `a014283` therefore has no signed-off layout, and the latest signed-off layout is the release's.
+Release 1.0 is commit `44ca946` (tag `release-1.0`), whose release notes are `doc/release.rst`. Its layout was built by `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit `ca1a3d5` (the same build inputs) in an empty build folder, and `signoff` gave SIGNOFF PASS with the release bars on it (layout run 8 and signoff-5, `runs/layout-8.rst`): all 28 checks pass, among them slack in both modes at every corner (setup +9.8 ps at SS, hold +2.2 ps at FF), electrical, routing with no marker, drc, lvs, ir and power, and `signoff/pending` is empty. Two of the project's own checks fail on that layout, so not every target of the specification is met and `make signoff` ends with an error: the `core_clk` skew is 84.5 ps at SS against 80 ps, and the starting utilization 54.6% against 54%. The commits after the release add a clock skew step to the ECO stage, bound synthesis buffering at 16 loads, copy each lane's result valid register 21 times for the output unit's lane select (`43eb57c`), and route every signal net afresh in the ECO stage when the route of its repaired nets stops on a pin without an access point (DRT-1231, `652cab4`). The latest complete run is layout run 12 (`runs/layout-12.rst`): one `make signoff` from a clean checkout of commit `a40c856`, which sizes every leaf clock driver by its load, in an empty build folder, which ended in 4 h 05 min with nothing done by hand. `signoff` gave SIGNOFF FAIL (signoff-7): 28 checks passed, among them `clocks` (worst register clock pin slew at TT 51.6 ps against 67.2 ps in layout run 11), slack in both modes at every corner (setup +29.0 ps at SS, hold +5.1 ps at FF), routing with no marker, drc, lvs, ir, power and record, and one failed, `electrical`, on 9 pins of one net of 54 loads over the 320 ps slew limit at FF (worst 324.8 ps), a net that the ECO stage's slew repair made and timed on a placement estimate. All five own checks passed on that layout (skew 75.0 ps and insertion 314.5 ps at SS, starting utilization 54.2%). Commit `8b65b2c` makes the ECO stage split such nets; its ECO stage and sign-off, run on a copy of layout run 12's build folder rather than from a clean checkout (eco-12b, signoff-8), gave SIGNOFF PASS with 29 checks passed and every own check passing. `signoff/pending` is empty; no layout from a clean checkout of a commit after the release has given SIGNOFF PASS yet. Commit `a014283` changes the RTL (the output unit serves the lanes in turn), so layout run 12 and signoff-8 are of the RTL before it. Layout run 13, `make signoff` of `ada5fa4` from a clean checkout, stopped in the tree stage on a gate copy name that the placement stage had taken (`runs/layout-13.rst`), which `9d4554b` mends. Layout run 14, `make signoff` of `9d4554b` from a clean checkout (`runs/layout-14.rst`), read +15.4 ps of setup at global route and -20.6 ps on the routed extraction, which the ECO stage's threshold swaps took to +1.8 ps; its targeted route stopped on DRT-1231, and the full reroute that the stage then made ended after its 20 passes with 3,838 router violations, half of them on nets of the ECO's slew split, and setup -16.6 ps on 3 endpoints; `signoff` on it (signoff-9) gave SIGNOFF FAIL with 27 checks passed, routing among them, failing `slack` on that setup miss and `record` on that figure and on the order run's new figure, which `runs/signoff.csv` does not yet hold. Commit `3e11327` cuts the ECO stage's slew repair to the nets over the limit. Its ECO stage on a copy of layout run 14's build folder (eco-14b) added 137 cells where layout run 14 added 599, and reached its detailed route with setup +1.8 ps. Its targeted route stopped on DRT-1231 on the same pin, and it was stopped in the third pass of its full reroute, with no sign-off. Layout run 15 (`runs/layout-15.rst`) is `make route` of `79a8f49` from a clean checkout on a new machine, followed in the same clone and build folder by `make signoff` of `d5b7f0f`, which changes only the ECO stage: every stage through the route stage repeated layout run 14 figure for figure, the router's passes included, and took 4 h 18 min on this machine. Commit `d5b7f0f` adds a useful skew step to the ECO stage, which found no register it could delay (both candidates short of hold slack), and on DRT-1231 moves the named cell a few sites along its row and routes the repaired nets again before it falls back to the full reroute. In layout run 15 the targeted route stopped on DRT-1231 on the same pin once more, the stage moved that flip-flop by one site, and its second targeted route was running when this was written; the run has no sign-off yet. The RTL of `a014283` therefore has no signed-off layout, and the latest signed-off layout is the release's.
 
 ![routed layout of the release, layout run 8 (commit ca1a3d5)](doc/layout.png)
 
@@ -49,7 +49,7 @@ Closed:
 - Post-route ECO as a scripted stage: threshold swaps on the extraction, then sizing, slew and hold buffers on the routed database, legalization of only those cells, an incremental global route and a detailed route of the touched nets. On route-6 it took 70.5 minutes (the router 39.5 of them) and left setup +9.8 ps, FF hold +5.0 ps and no slew pin over the limit, with no router violation (eco-6). When the router stops on a pin without an access point (DRT-1231), which it did in every attempt on layout run 9's ECO database, on pins of nets that no repair touched and not on the same pins twice, the stage destroys every signal wire, keeps the global route's guides and routes the whole block again: on that database the route finished with no violation in 91 minutes (eco-9f, `runs/layout-9.rst`). It then swaps thresholds on the extraction of its routed result, which leaves every wire (touch-9f: setup -13.0 to +7.1 ps with five swaps). In layout run 11 the targeted route stopped on DRT-1231 again, at the start of its first pass, on the scan enable pins of two flip-flops that no repair touched; the full reroute then routed to no violation in about 55 minutes and left setup +23.1 ps and FF hold +4.0 ps on its extraction (eco-11). In layout run 12 the targeted route of 736 nets routed at the first attempt (about 25 minutes, eco-12). Why those pins lose their access points in some targeted routes is open.
 
 Open (`signoff/pending` is empty; signoff-7, of layout run 12, failed on `electrical` alone; signoff-5, the release run, gave SIGNOFF PASS with the release bars):
-- Layout of the RTL with the lanes served in turn (layout run 14, `runs/layout-14.rst`): setup fell from +15.4 ps at global route to -20.6 ps on the routed extraction (27 endpoints), 36 ps against a gain of 1 ps in layout run 12, and the ECO's threshold swaps left +1.8 ps. The ECO's full reroute, the fallback after DRT-1231, has not before run with the slew split's buffers (403 here); it stopped at 3,838 violations that the router no longer touched from its sixth pass on, and left setup -16.6 ps. Both causes are open: the loss of setup in routing, and why the full reroute leaves those markers. Commit `3e11327` makes the ECO stage split the nets over the slew limit before any `repair_design`. Run eco-14b is that ECO stage on a copy of layout run 14's build folder, not a clean checkout. It buffered the 3 nets over the limit (26 buffers) and 20 nets near it (90 buffers), and `repair_design` had nothing left to repair. It added 137 cells and left 180 nets to route, against 599 and 767 before, with setup +1.8 ps, hold +23.7 ps at SS and +5.2 ps at FF, and no pin over the slew limit before its route. Its targeted route stopped on DRT-1231 on the same scan enable pin as in layout run 14 (`ring.table_entry[158]`), on a net that the slew split had touched. Its full reroute read 64,015 and 11,591 violations after its first two passes and was stopped in its third pass, so whether it converges is not known, and the run has no sign-off. The sustained rate of this RTL is 49.86 cycles per cell (bench `test=workload`).
+- Layout of the RTL with the lanes served in turn (layout run 14, `runs/layout-14.rst`): setup fell from +15.4 ps at global route to -20.6 ps on the routed extraction (27 endpoints), 36 ps against a gain of 1 ps in layout run 12, and the ECO's threshold swaps left +1.8 ps. The ECO's full reroute, the fallback after DRT-1231, has not before run with the slew split's buffers (403 here); it stopped at 3,838 violations that the router no longer touched from its sixth pass on, and left setup -16.6 ps. Both causes are open: the loss of setup in routing, and why the full reroute leaves those markers. Commit `3e11327` makes the ECO stage split the nets over the slew limit before any `repair_design`. Run eco-14b is that ECO stage on a copy of layout run 14's build folder, not a clean checkout. It buffered the 3 nets over the limit (26 buffers) and 20 nets near it (90 buffers), and `repair_design` had nothing left to repair. It added 137 cells and left 180 nets to route, against 599 and 767 before, with setup +1.8 ps, hold +23.7 ps at SS and +5.2 ps at FF, and no pin over the slew limit before its route. Its targeted route stopped on DRT-1231 on the same scan enable pin as in layout run 14 (`ring.table_entry[158]`), on a net that the slew split had touched. Its full reroute read 64,015 and 11,591 violations after its first two passes and was stopped in its third pass, so whether it converges is not known, and the run has no sign-off. Layout run 15 (`runs/layout-15.rst`) reached the same ECO state from a clean checkout (setup +1.8 ps before the route, 137 cells added, 180 nets to route); its useful skew step (`d5b7f0f`) refused both registers under +10 ps on hold at an input, which input is not read; its first targeted route stopped on DRT-1231 on `ring.table_entry[158]` again, the stage moved that cell one site and routed the repaired nets again, and that second route had not ended when this was written. With +1.8 ps before the route, setup after it may miss. The sustained rate of this RTL is 49.86 cycles per cell (bench `test=workload`).
 - The detailed router needs about 48 GB, against the 40 GB aimed at (route-1, route-6, route-8 47.8 GB, route-11 47.8 GB, the ECO's full reroute of layout run 11 47.8 GB, route-12 47.8 GB and the ECO's route of 736 nets in layout run 12 47.7 GB, and the ECO's route with only 120 nets to route 47.7 GB); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed (9 GB in the release run, of which at most 3.9 GB was in use). Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets (for example `levels.level_axis` and a lane's `used` register, which synthesis shares between the lanes) are not split.
 - Hold and clock before routing (layout-6, layout-7): the tree stage's hold repair stops at its 10% buffer bound with -18.8 ps at SS and -31.2 ps at FF, and the global route stage's at 1% with -3.9 ps at FF; the ECO stage meets hold after routing. In the global route stage about 800 of the 1,602 hold buffers and 10 minutes go to one scan input (`tiles.bank_memories[1].vector_memory.write_data_q[59]/SI`, -4.6 ps) that the repair cannot improve, after every other endpoint is met; a buffer at that pin, as the ECO stage places one, has not been tried there. After routing, all 83 pins over the slew limit at SS lie on four buffer nets of 18 to 91 loads (layout-7). 
 - Hand-off views: the Liberty models carry no on-chip variation (optimistic by up to 28.5 ps at SS in the release run) and one clock-to-output table for early and late timing; the FF SPEF is the SS extraction, because the rules have one corner.
