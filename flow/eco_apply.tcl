@@ -133,8 +133,11 @@ puts [lindex $lines end]
 # under the target get their clock later by one buffer where hold, the paths that they launch and the
 # skew limit allow (flow/eco_procs.tcl, eco_setup_skew). A BUFx3 is taken as 20 ps for those tests
 # (it added 15.0 ps to three register clock pins at SS on placement estimates of layout run 15's tree
-# stage), and hold at the register's inputs must keep 10 ps over that; skew and hold are read again
-# once the buffers stand.
+# stage), and hold at the register's data inputs must keep 10 ps over that; skew and hold are read
+# again once the buffers stand. The scan input is not counted: in layout run 15 the step refused both
+# registers under the target on hold, and for the worst (lanes[1].lane.stage1_metric[225], setup
+# +1.8 ps) the scan input limited it (22.9 ps at FF, against 34.1 ps at its D input), a path that the
+# hold repair below mends with a buffer that no function path runs through.
 set useful_buffers [eco_setup_skew core_clk $eco_setup_target $eco_skew_limit $eco_skew_margin 10.0 20.0 \
   $eco_skew_buffer 8 $out_dir/eco.spef $routed]
 lappend lines [eco_timing_line skew]

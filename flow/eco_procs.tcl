@@ -600,11 +600,15 @@ proc eco_nudge {inst max_sites} {
   }
   return 0
 }
-# The worst setup slack at any data input of a register: the largest delay that its clock can take.
+# The worst hold slack at the data inputs of a register, which bounds the delay that its clock can
+# take. The scan input (SI) is left out: its path comes from the previous register of its chain, and
+# the hold repair after the useful skew step mends it with a buffer on that path alone, which no
+# function path runs through.
 proc eco_register_input_hold {inst} {
   set worst 1e9
   foreach pin [get_pins -quiet -of_objects $inst] {
     if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} { continue }
+    if {[get_property $pin name] eq "SI"} { continue }
     set slack [eco_worst $pin min]
     if {$slack < $worst} { set worst $slack }
   }

@@ -23,19 +23,24 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # When the repairs of flow/eco_apply.tcl touched no net (threshold swaps only, whose views share
 # outline, pins and obstructions), every wire of the route stage stands and the router is not run:
 # on this die its first pass alone takes about 15 minutes, whatever the number of nets to route.
-# On a routed block the router can stop with DRT-1231 (a pin without an access point). In layout run 9
-# it did so on scan enable pins of flip-flops with no new cell beside them, and in eco-9t destroying
-# the named nets' wires did not converge: each new attempt stopped on other such pins. In layout run
-# 14 and in eco-14b, two ECOs on the same routed database, it stopped on the same scan enable pin,
-# once with the pin's net untouched and once with that net among the nets to route, so the pin and
-# not its net decides. In eco-9f and in layout run 11 the router, given the database with every signal
-# wire destroyed and the global route's guides kept, routed the whole block to no violation; but that
-# route moves every path (eco-14: setup +1.8 ps before it, -16.5 ps after). So the first attempt
-# routes the repaired nets only. If it stops on DRT-1231, each named cell is moved along its row to
-# the nearest free place within a few sites (flow/eco_procs.tcl, eco_nudge), which changes its offset
-# to the routing tracks, the wires of its nets are destroyed, the global route of those nets is made
-# again, and the repaired nets are routed again. That is tried at most eco_nudge_attempts times; then
-# every signal net is routed afresh.
+#
+# The router can stop with DRT-1231 (a pin without an access point) on a routed block: in layout run 9
+# on scan enable pins of flip-flops with no new cell beside them, and in layout runs 14 and 15 and
+# eco-14b on the same scan enable pin, ring.table_entry[158]/SE, whether its net was among the nets to
+# route or not. The cause, read in layout run 15, is a wire end of the route stage on a worker edge
+# of the router's first pass that lies on a pin whose access points all lie in the next worker
+# (flow/eco_boundary_nets.py). So the wires of every net with such a wire end are destroyed before the
+# router runs, and those nets are routed afresh with their global route's guides.
+# flow/eco_route.sh runs this script once for each attempt, each in a process of its own on the
+# database that flow/eco_apply.tcl wrote: in layout run 15 the second attempt, made in the process in
+# which the first had stopped, read as many violations in its first pass as a route of every net, so
+# the stopped router had left the wires of the database unusable. If an attempt stops on DRT-1231
+# all the same, the script writes the cells of the named pins to eco_route_state.txt and exits with
+# status 3; the next attempt moves each such cell along its row to the nearest free place within a
+# few sites (flow/eco_procs.tcl, eco_nudge), destroys the wires of its nets and makes their global
+# route again, at most eco_nudge_attempts times, and then routes every signal net afresh with the
+# global route's guides kept (eco-9f and layout run 11 routed so to no violation, but that route moves
+# every path: eco-14, setup +1.8 ps before it, -16.5 ps after).
 set handle [open $out_dir/eco_route_nets.txt]
 set nets_to_route [string trim [read $handle]]
 close $handle
@@ -45,22 +50,87 @@ if {![string is integer -strict $nets_to_route]} {
 set eco_route_iterations 20
 set eco_nudge_attempts 2
 set eco_nudge_sites 8
-set eco_route_attempts [expr {$nets_to_route > 0 ? $eco_nudge_attempts + 2 : 0}]
-if {$nets_to_route == 0} {
-  puts "eco route: no net to route, the detailed router is not run"
+set attempt $::env(ECO_ROUTE_ATTEMPT)
+if {![string is integer -strict $attempt] || $attempt < 1} {
+  error "ECO route: attempt '$attempt' is no positive number"
 }
-set eco_route_mode "repaired nets"
-set nudged [dict create]
+set state_file $out_dir/eco_route_state.txt
 set stage_log [file join $out_dir logs eco.log]
-set seen_pins [dict create]
-if {[file readable $stage_log]} {
-  set handle [open $stage_log]
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
-    dict set seen_pins $pin 1
+
+# what the attempts before this one asked for: cells to move, in order, and whether to route every net
+set moves {}
+set full 0
+if {$attempt > 1} {
+  set handle [open $state_file]
+  foreach line [split [string trim [read $handle]] \n] {
+    switch -- [lindex $line 0] {
+      move { lappend moves [lindex $line 1] }
+      full { set full 1 }
+      default { error "ECO route: unreadable line '$line' in $state_file" }
+    }
   }
   close $handle
 }
-for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+
+set eco_route_mode "repaired nets"
+set nudged [dict create]
+if {$nets_to_route == 0} {
+  puts "eco route: no net to route, the detailed router is not run"
+} else {
+  # nets with a wire end on a worker edge, on a pin of their own
+  set handle [open $out_dir/eco_boundary_nets.txt]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  set last [lindex $names end]
+  set names [lrange $names 0 end-1]
+  if {[lindex $last 0] ne "end" || [lindex $last 1] != [llength $names]} {
+    error "ECO route: $out_dir/eco_boundary_nets.txt does not end with its count ('$last')"
+  }
+  set boundary [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ECO route: no net $name, named in $out_dir/eco_boundary_nets.txt" }
+    dict set boundary $name $net
+  }
+  set destroyed [eco_destroy_wires $boundary]
+  puts "eco route attempt $attempt: wires of $destroyed of [dict size $boundary] nets with a wire end on a worker edge over their own pin destroyed"
+  append eco_route_mode ", $destroyed nets with a wire end on a worker edge"
+
+  if {[llength $moves] > 0} {
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+    global_route -start_incremental
+    set moved {}
+    foreach name $moves {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "ECO route: no instance $name in $state_file" }
+      set shift [eco_nudge $inst $eco_nudge_sites]
+      if {$shift == 0} { continue }
+      dict set nudged $name $shift
+      lappend moved $name
+    }
+    set destroyed [eco_destroy_wires [eco_cell_nets $moved]]
+    global_route -end_incremental
+    puts "eco route attempt $attempt: [llength $moved] of [llength $moves] cells moved ([join [lmap name $moved {format "%s by %d sites" $name [dict get $nudged $name]}] {, }]), wires of $destroyed nets destroyed"
+    append eco_route_mode ", [dict size $nudged] cells moved"
+  }
+  if {$full} {
+    set all [dict create]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+      dict set all [$net getName] $net
+    }
+    puts "eco route attempt $attempt: wires of [eco_destroy_wires $all] signal nets destroyed, the global route's guides kept"
+    set eco_route_mode "every signal net"
+  }
+
+  set seen_pins [dict create]
+  if {[file readable $stage_log]} {
+    set handle [open $stage_log]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
+      dict set seen_pins $pin 1
+    }
+    close $handle
+  }
   puts "eco route attempt $attempt: $eco_route_mode"
   # tee runs its command as a list of words, with no substitution
   set route [list detailed_route \
@@ -69,63 +139,47 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     -output_drc $out_dir/reports/eco_route_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1]
-  set failed [catch {tee -variable route_log $route} message]
-  if {!$failed} { break }
-  # The router raises DRT-1231 in its worker threads, and in layout run 9 the captured output held
-  # no such line while the stage log did, so the stage log is read as well; pins that the log named
-  # before this session started are left out.
-  set pins [dict create]
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    dict set pins $pin 1
-  }
-  if {[file readable $stage_log]} {
-    set handle [open $stage_log]
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
-      if {![dict exists $seen_pins $pin]} { dict set pins $pin 1 }
+  if {[catch {tee -variable route_log $route} message]} {
+    # The router raises DRT-1231 in its worker threads, and in layout run 9 the captured output held
+    # no such line while the stage log did, so the stage log is read as well; pins that the log named
+    # before this attempt started are left out there.
+    set pins [dict create]
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      dict set pins $pin 1
+    }
+    if {[file readable $stage_log]} {
+      set handle [open $stage_log]
+      foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
+        if {![dict exists $seen_pins $pin]} { dict set pins $pin 1 }
+      }
+      close $handle
+    }
+    puts "eco route attempt $attempt: $message, [string length $route_log] characters captured, pins without access point: [dict keys $pins]"
+    if {$message ne "DRT-1231" || $full} {
+      error "ECO detailed route failed: $message"
+    }
+    # the cells of the named pins that no attempt has moved yet
+    set cells {}
+    foreach pin [dict keys $pins] {
+      # the router prints the instance's name as the database holds it, brackets escaped
+      set name [join [lrange [split $pin /] 0 end-1] /]
+      if {[$block findInst $name] eq "NULL"} { error "ECO route: no instance $name for the pin $pin" }
+      if {$name ni $moves && $name ni $cells} { lappend cells $name }
+    }
+    set handle [open $state_file a]
+    if {$attempt <= $eco_nudge_attempts && [llength $cells] > 0} {
+      foreach name $cells { puts $handle [list move $name] }
+      puts "eco route attempt $attempt: DRT-1231, the next attempt moves [llength $cells] cells"
+    } else {
+      puts $handle full
+      puts "eco route attempt $attempt: DRT-1231, the next attempt routes every signal net"
     }
     close $handle
+    exit 3
   }
-  puts "eco route attempt $attempt: $message, [string length $route_log] characters captured, pins without access point: [dict keys $pins]"
-  if {$message ne "DRT-1231" || $attempt == $eco_route_attempts || $eco_route_mode eq "every signal net"} {
-    error "ECO detailed route failed: $message"
-  }
-  # the cells of the named pins that have not been moved yet
-  set cells [dict create]
-  foreach pin [dict keys $pins] {
-    # the router prints the instance's name as the database holds it, brackets escaped
-    set name [join [lrange [split $pin /] 0 end-1] /]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "ECO route: no instance $name for the pin $pin" }
-    if {![dict exists $nudged $name]} { dict set cells $name $inst }
-  }
-  if {$attempt <= $eco_nudge_attempts && [dict size $cells] > 0} {
-    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
-    global_route -start_incremental
-    set moved {}
-    dict for {name inst} $cells {
-      set shift [eco_nudge $inst $eco_nudge_sites]
-      if {$shift == 0} { continue }
-      dict set nudged $name $shift
-      lappend moved $name
-    }
-    set destroyed [eco_destroy_wires [eco_cell_nets $moved]]
-    global_route -end_incremental
-    puts "eco route attempt $attempt: DRT-1231, [llength $moved] of [dict size $cells] cells moved ([join [lmap name $moved {format "%s by %d sites" $name [dict get $nudged $name]}] {, }]), wires of $destroyed nets destroyed"
-    if {[llength $moved] > 0} {
-      set eco_route_mode "repaired nets, [dict size $nudged] cells moved"
-      continue
-    }
-  }
-  set all [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
-    dict set all [$net getName] $net
-  }
-  puts "eco route attempt $attempt: DRT-1231, wires of [eco_destroy_wires $all] signal nets destroyed, the global route's guides kept"
-  set eco_route_mode "every signal net"
 }
 set handle [open ${reports}_summary.txt a]
-puts $handle "detailed route: [expr {$eco_route_attempts == 0 ? {not run} : "$eco_route_mode, attempt $attempt"}]"
+puts $handle "detailed route: [expr {$nets_to_route == 0 ? {not run} : "$eco_route_mode, attempt $attempt"}]"
 dict for {name shift} $nudged { puts $handle "moved for pin access: $name by $shift sites" }
 close $handle
 

@@ -22,7 +22,7 @@ export RTL_FILES
 openroad_run = openroad -no_init -threads $(FLOW_THREADS) -exit
 flow_common = flow/kit.tcl flow/settings.tcl
 
-.PHONY: synth floorplan gpl place repair cts grt route eco final gds layout-picture picture check-floorplan check-floorplan-rejects early
+.PHONY: synth floorplan gpl place repair cts grt route eco-apply eco final gds layout-picture picture check-floorplan check-floorplan-rejects early
 
 synth:
 	flow/stage.sh synth $(FLOW_OUT)/synth.v \
@@ -75,11 +75,20 @@ route: grt
 	  openroad -no_init -threads $(FLOW_ROUTE_THREADS) -exit flow/route.tcl
 	@tail -n 3 $(FLOW_OUT)/logs/route.log
 
-eco: route
+# The ECO stage is two stages, so that a change to its route reruns only the route. eco-apply makes
+# the repairs on the routed database and writes eco_placed.odb; eco routes it (flow/eco_route.sh, one
+# OpenROAD process for each attempt) and swaps thresholds on the routed result.
+eco-apply: route
+	flow/stage.sh eco-apply $(FLOW_OUT)/eco_placed.odb \
+	  "$(FLOW_OUT)/route.odb $(FLOW_SDC) flow/eco.tcl flow/eco_procs.tcl flow/eco_apply.tcl $(route_common)" \
+	  sh -c '$(openroad_run) flow/eco.tcl && $(openroad_run) flow/eco_apply.tcl && cp $(FLOW_OUT)/reports/eco_summary.txt $(FLOW_OUT)/reports/eco_apply_summary.txt'
+	@cat $(FLOW_OUT)/reports/eco_apply_summary.txt
+
+eco: eco-apply
 	flow/swap.sh $(FLOW_ROUTE_MEMORY_GB)
 	flow/stage.sh eco $(FLOW_OUT)/eco.odb \
-	  "$(FLOW_OUT)/route.odb $(FLOW_SDC) flow/eco.tcl flow/eco_procs.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_touch.tcl $(route_common)" \
-	  sh -c '$(openroad_run) flow/eco.tcl && $(openroad_run) flow/eco_apply.tcl && openroad -no_init -threads $(FLOW_ROUTE_THREADS) -exit flow/eco_route.tcl && $(openroad_run) flow/eco_touch.tcl'
+	  "$(FLOW_OUT)/eco_placed.odb $(FLOW_OUT)/eco_route_nets.txt $(FLOW_OUT)/reports/eco_apply_summary.txt $(FLOW_SDC) flow/eco_procs.tcl flow/eco_route.sh flow/eco_route.tcl flow/eco_boundary_nets.py flow/eco_touch.tcl $(route_common)" \
+	  sh -c 'cp $(FLOW_OUT)/reports/eco_apply_summary.txt $(FLOW_OUT)/reports/eco_summary.txt && flow/eco_route.sh && $(openroad_run) flow/eco_touch.tcl'
 	@cat $(FLOW_OUT)/reports/eco_summary.txt
 
 final: eco

@@ -38,3 +38,29 @@ the same pin as in layout run 14 and eco-14b. The step of d5b7f0f then moved tha
 
     eco route attempt 1: DRT-1231, 1 of 1 cells moved (ring.table_entry\[158\]$_SDFFE_PN0P_ by 1 sites), wires of 5 nets destroyed
     eco route attempt 2: repaired nets, 1 cells moved
+
+The second targeted route ran pin access in 13 min 48 s and started its first pass with the 991
+violations that the first attempt had left, then read 14,065 violations at 30% of its workers and
+26,817 at 70%, the profile of a route of every net (the route stage read 12,769 at 30% and 25,458 at
+60%), against 600 and 991 in the first attempt. The run was stopped at 22:48 UTC in that pass, so
+layout run 15 has no ECO database and no sign-off. The stage's log is ``build/flow/logs/eco.log`` of
+this run; the figures above are read from it.
+
+Findings
+--------
+
+- The second attempt ran in the OpenROAD process in which the first had stopped, and routed as if no
+  net had wires. A stopped detailed route leaves the database's wires unusable for another route in
+  the same process, so the earlier fallbacks of the stage in that process (layout runs 9 and 11,
+  eco-14 and eco-14b) were routes of every net whatever they were meant to be.
+- Cause of DRT-1231 on ``ring.table_entry[158]/SE``, read from the router's source (its worker's net
+  set-up) and from the route stage's database of this run: the pin's 1.02 um M2 strip runs from
+  x = 130.675 to 131.693 um, with M1 at both ends, and its access point in the database lies at
+  x = 130.689 um. The net of the pin (``net24842``, 40 scan enable loads) keeps its wires in the
+  ECO's route, and one of its M2 wires ends on the strip at x = 131.670 um, which is 33 x 7 global
+  routing cells of 0.570 um: an edge of the router's first-pass worker grid of 7 x 7 cells. The
+  worker to the right of that edge takes the pin into the net because a wire end of the net inside
+  the worker lands on it, finds none of the pin's access points inside the worker, and stops. The
+  route stage met no such case, since no net had wires when its first pass ran. The move of the cell
+  in this run's ECO destroyed that net's wires as well, which removes the cause; whether the second
+  attempt would then have routed is not known, since it ran on unusable wires.
