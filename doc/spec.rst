@@ -350,11 +350,11 @@ IR drop. Static drop must stay within 3% of the supply on each rail, with 1.5 mW
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``def2972``, the RTL of every layout and sign-off run so far. The full sign-off runs signoff-1 and signoff-2 called for no RTL change: their crossing misses came from the sign-off configuration, and the routing, port-buffer, slew, setup and hold misses from the floorplan, the flow and its synthesis script. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the outline stays as fixed under Area and outline.
+The RTL was frozen at commit ``def2972``. The changes after it are listed below, each with its reason, and layout run 16 (SIGNOFF PASS, signoff-10) is built from the RTL with all of them. The full sign-off runs signoff-1 and signoff-2 called for no RTL change: their crossing misses came from the sign-off configuration, and the routing, port-buffer, slew, setup and hold misses from the floorplan, the flow and its synthesis script. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the outline stays as fixed under Area and outline.
 
 After the freeze, the core side of the configuration handshake ignores the request for 48 ``core_clk`` cycles after a core reset (``wake_count`` and ``awake`` in ``config_sync``). The reason is the four-state run of ``scripts/xprop_check.py`` with both resets at their minimum length from power-up. The core left reset about 6 ns after power-up and sampled the ring's request register, which has no defined value until the ring's third reset stage clears it at about 35 ns. The handshake state, ``configured`` and ``acknowledge`` then stayed unknown to the end of the run, and every status read over the ring returned unknown bits (``00000000000xxx0x`` on the netlist of signoff-2), while the control outputs stayed known. The run with both resets held for 100 ns read 0x0010. At power-up the ring's reset clears the request within 50 ns and the request synchronizer adds up to three cycles, and the core now looks at the request no earlier than about 54 ns, so it sees a defined value. In silicon the 48-cycle window already discarded a copy taken before the ring's reset, so the function is unchanged, and a core reset alone reloads its configuration 48 cycles later. After the change the RTL and its synthesized netlist read 0x0010 in both runs. The resets run of the testbench now powers up with both resets at their minimum length, and it passes from zeros, from all ones and from random starts.
 
-Synthesis of the changed RTL with the flow of synth-3 gives 138,556 cells and 24,986 um2 against 139,252 cells and 25,028 um2, with seven more flip-flops (22,842). Timed alone at SS as in synth-3, the worst path has 166.1 ps of slack against 187.2 ps, the worst from a ``stage5_select`` register 330.3 ps against 331.7 ps, and 1,409 endpoints are under 260 ps against 1,725. Most of the difference is not the added logic but a different ABC mapping of the whole design, which moves with any edit. Three forms of the change that differ only in how the RTL is written gave between 1,409 and 4,890 endpoints under 260 ps, and the form kept here is the one with 1,409. The assertion flags below change no logic, and alone they gave 137,994 or 138,669 cells, depending on their form. No layout has been built from this RTL yet.
+Synthesis of the changed RTL with the flow of synth-3 gives 138,556 cells and 24,986 um2 against 139,252 cells and 25,028 um2, with seven more flip-flops (22,842). Timed alone at SS as in synth-3, the worst path has 166.1 ps of slack against 187.2 ps, the worst from a ``stage5_select`` register 330.3 ps against 331.7 ps, and 1,409 endpoints are under 260 ps against 1,725. Most of the difference is not the added logic but a different ABC mapping of the whole design, which moves with any edit. Three forms of the change that differ only in how the RTL is written gave between 1,409 and 4,890 endpoints under 260 ps, and the form kept here is the one with 1,409. The assertion flags below change no logic, and alone they gave 137,994 or 138,669 cells, depending on their form.
 
 The immediate assertions are checked only after their unit has seen its reset. Each unit with assertions holds a flag (``reset_seen``) that an initial statement clears and the unit's synchronized reset sets. The reason is a Verilator run of the testbench from all ones (``+verilator+rand+reset+1``), in which the assertion in ``cell_ingress`` fired at 1 ns, because the reset synchronizer starts out of reset. A random start (``+verilator+rand+reset+2``, seed 2) did the same. With the flag both runs pass, and a violation forced in ``cell_ingress`` 200 ns after reset still stops the run. Synthesis reads the RTL without its assertions, so the flag drives nothing and is removed with no change of logic.
 

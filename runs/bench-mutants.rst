@@ -36,6 +36,8 @@ draw  survivor                                                          reading
 
 The ``exhausted`` case (320 cells, QPSK and 16QAM with scale 0) holds searches that end below the budget, with a weak second stream or a negative ``r22``. Each of the three caught mutants was applied by hand to a scratch copy of the RTL, and only the budget run failed on it, with seeds 1 to 6. The four remaining survivors were read in the RTL and simulated by hand in the same way, and all ten runs pass on each. A new ``signoff`` run on commit 9ad4e85 (six cores, 434 s for the mutants) confirms it: 28 of 30 caught over all modules and 18 of 20 in control logic, with only 13, 27, 91 and 98 surviving. On the RTL of commit 0144122 (synth-6), ``make mutants MUTANT_JOBS=7`` (392 s for the mutants) caught 29 of 30 over all modules and 18 of 20 in control logic. The survivors are the ``handshake.configured`` mutant (draw 15 in that run, 13 above), 91 and 98, read as above.
 
+In the sign-off of layout run 16 (signoff-10, commit ac98c08, RTL of a014283) 28 of 30 were caught over all modules and 18 of 20 in control logic. The survivors over all modules are the ``handshake.configured`` mutant (draw 15) and the burst pointer mutant read as draw 27 above (draw 29 there), whose equivalence proof left an empty log under its 20 s CPU limit in that run, so it counts as survived. CI's mutants run on a clone of the same commit proved that mutant equivalent and drew another in its place; the reading above, that the mux arm feeds nothing, stands for both.
+
 Weakness found on the way: the RTL's immediate assertions fire from an all-ones start before the reset has acted (``rtl/cell_ingress.sv``), because the reset flag itself starts inactive. ``make bench`` and the sign-off bench start from zeros and are not affected, and gate-level runs have no assertions.
 
 The runs take 62 to 115 s for the bench and 9 to 14 minutes for the mutants, so the mutants dominate the CI time of the function checks.
