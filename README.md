@@ -2,7 +2,7 @@
 
 `ldm_demapper` is the joint MIMO layered-division-multiplexing demapper of a terrestrial TV demodulator, built as an ASAP7 hard macro at 995.328 MHz. For each cell of two cross-polarized streams it runs a prior-weighted sorted-enumeration sphere search over a four-level real tree (core QPSK or 16QAM superposed on enhanced 16QAM or 64QAM) in two six-slot search lanes, and sends extrinsic 8-bit LLRs for both layers. Cells and priors are held in ping-pong tiles of eight SRAM macros. Configuration comes over a 100 MHz register ring.
 
-The figures in this README come from layout run 16 (`runs/layout-16.rst`), the layout of commit `ac98c08`, whose RTL is that of `a014283`; the commits after `ac98c08` change documents and run records only. `signoff` gave SIGNOFF PASS on it (signoff-10): 29 checks passed, among them slack in both modes at every corner (setup +13.1 ps at SS, hold +5.1 ps at FF), electrical, clocks, routing with no marker, drc, lvs, ir, power and record; `signoff/pending` is empty, all five own checks pass, and `make signoff` ended with status 0. Layout run 16 is not one `make signoff` from a clean checkout of one commit: its stages through the detailed route are those of layout run 15, `make route` of `79a8f49` from a clean checkout, whose build inputs to that point `ac98c08` leaves unchanged, and its ECO stage, final database, GDS and sign-off are of `ac98c08` in the same build folder. The closure target of the specification, one `make signoff` from a clean checkout with SIGNOFF PASS and every own check passing, is therefore not yet met by a single run. Layout run 17, `make signoff` of `ac98c08` from a clean checkout in an empty build folder, was started on 2026-12-29 and has no result at this commit.
+The figures in this README come from layout run 16 (`runs/layout-16.rst`), the layout of commit `ac98c08`, whose RTL is that of `a014283`; the commits after `ac98c08` change documents and run records only. `signoff` gave SIGNOFF PASS on it (signoff-10): 29 checks passed, among them slack in both modes at every corner (setup +13.1 ps at SS, hold +5.1 ps at FF), electrical, clocks, routing with no marker, drc, lvs, ir, power and record; `signoff/pending` is empty, all five own checks pass, and `make signoff` ended with status 0. Layout run 16 is not one `make signoff` from a clean checkout of one commit: its stages through the detailed route are those of layout run 15, `make route` of `79a8f49` from a clean checkout, whose build inputs to that point `ac98c08` leaves unchanged, and its ECO stage, final database, GDS and sign-off are of `ac98c08` in the same build folder. The closure target of the specification, one `make signoff` from a clean checkout with SIGNOFF PASS and every own check passing, is therefore not yet met by a single run. Layout run 17 (`runs/layout-17.rst`), `make signoff` of `ac98c08` from a clean checkout in an empty build folder, was in its ECO stage's detailed route at this commit: its netlist, every stage summary through the ECO stage's repairs and the route stage's router counts equal layout runs 15 and 16, and it has no sign-off yet.
 
 Release 1.0 is commit `44ca946` (tag `release-1.0`, release notes `doc/release.rst`), built from the RTL before the last two RTL changes: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of `ca1a3d5` gave SIGNOFF PASS with the release bars (layout run 8, signoff-5, `runs/layout-8.rst`), and two own checks failed on that layout (`core_clk` skew 84.5 ps against 80 ps at SS, starting utilization 54.6% against 54%).
 
@@ -50,7 +50,7 @@ Closed:
 - Post-route ECO as scripted stages. `eco-apply` (`flow/eco.tcl`, `flow/eco_apply.tcl`) swaps thresholds on the extraction of the routed database, buffers early clock sinks, splits the nets over the slew limit into groups of at most 16 loads and those of its own near the limit, sizes for setup in rounds that are undone when the extraction reads them worse, delays the clock of capture registers under +10 ps of setup where their inputs have hold slack for it (useful skew; the scan input is left out, since the hold repair after it mends that input), repairs hold, and legalizes only its own cells. `eco` (`flow/eco_route.sh`) first lists the nets whose route-stage wires end on a worker edge of the router's first three passes over a pin of their own net (`flow/eco_boundary_nets.py`), the cause of DRT-1231 (a pin without an access point) found in layout run 15, destroys their wires, and routes them with the repaired nets; each attempt runs in an OpenROAD process of its own, a DRT-1231 all the same moves the named cells a few sites (at most two attempts) and then routes every signal net with the global route's guides kept. Then `flow/eco_touch.tcl` swaps thresholds on the extraction of the routed result. In layout run 16 the first attempt routed the 182 repaired nets and 113 listed nets with no violation in 48 min 41 s of passes and left setup +13.1 ps, FF hold +5.1 ps and no pin over the slew limit (eco-16).
 
 Open (`signoff/pending` is empty):
-- Closure from one run: no single `make signoff` from a clean checkout of a commit with the current RTL has yet given SIGNOFF PASS with every own check passing; layout run 16 joins the route of `79a8f49` and the ECO stage and sign-off of `ac98c08` (see above), and layout run 17 is running.
+- Closure from one run: no single `make signoff` from a clean checkout of a commit with the current RTL has yet given SIGNOFF PASS with every own check passing; layout run 16 joins the route of `79a8f49` and the ECO stage and sign-off of `ac98c08` (see above), and layout run 17, the clean run of `ac98c08`, had reached the ECO stage's route at this commit.
 - Run time on this machine: the stages of layout runs 15 and 16 add up to 7 h 45 min: synthesis to detailed route 4 h 17 min (global placement 45, tree 19, global route 46, detailed route 2 h 08 min), eco-apply 42 min, eco 77 min, final and GDS 12 min, and `signoff` with the own checks beside it 77 min. That is over the 6.5 hours that the release run was held to (5 h 14 min then, with the route stage at 71 minutes on another machine). This machine's router is the slower part: the same route took 4,596 s in layout run 14 and 7,705 s in layout run 15.
 - The detailed router needs about 48 GB, against the 40 GB aimed at (47.8 GB in route-8, route-11, route-12 and route-15, 47.7 to 47.8 GB in the ECO routes of layout runs 11, 12 and 16); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed. Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets are not split. With the current RTL, setup fell from +15.4 ps at global route to -20.6 ps on the routed extraction (route-14, route-15), and the ECO stage's swaps and useful skew recover it (+13.1 ps in eco-16).
 - The ECO stage: the boundary scan listed 113 nets in layout run 16, of which only `net24842` is known to stop the router; which others would have, is not tested, so the list may be longer than it needs to be. The move of cells and the route of every net, its later fallbacks, did not run in layout run 16; the route of every net left setup -16.6 ps and 3,838 router violations in layout run 14 (`runs/layout-14.rst`).
