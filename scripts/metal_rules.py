@@ -18,14 +18,19 @@ that deck does not measure every gap at a short edge. This check reads every sha
     S.2  spacing along the routing direction, between the edges across
          it (the wire ends, whatever their length):                        at least 40 nm
     S.3  tip to tip on adjacent tracks with no parallel run:               at least 40 nm
-    S.4  tip to tip on adjacent tracks with a parallel run:                at least 40 nm
+    S.4  tip to tip on adjacent tracks with a parallel run:                at least 40 nm,
+         or ends in line
     S.5  parallel run on adjacent tracks:                                  at least 44 nm
 
 Spacings are measured between facing edges of different shapes or of one shape (a notch), in
 projection. On M4 to M7 each merged shape is cut into strips along the routing direction: two
 strips are on one track where their spans across the direction overlap, and on adjacent tracks
 where the gap between those spans is above zero and under one routing pitch. A short strip beside
-a longer one on an adjacent track has a parallel run of its own length.
+a longer one on an adjacent track has a parallel run of its own length. S.4 is the offset between
+two ends on the same side of strips that run in parallel on adjacent tracks; ends in line (offset 0)
+meet it, because the design rule manual's figure of the M4-M5 rules (Fig. 3.14.2) dimensions S.4
+between the staggered ends of lines B and D and draws lines A and C on adjacent tracks with both
+ends in line and no rule between them.
 
 Prints each rule's count and the smallest measured value, and the first places of each broken
 rule. Exit status 0 when no rule is broken, 1 when one is, 2 when the GDS cannot be read or has
@@ -233,14 +238,14 @@ def check_high(result, name, region, direction, min_width, pitch, dbu):
             mine = strip[end_of]
             for other in neighbours(index, table, mine, mine + end_reach):
                 o = strips[other]
-                if o[end_of] == mine and other < index:
-                    continue  # an equal pair is counted once
                 relation, middle = across_relation(strip, o)
                 if relation != "adjacent":
                     continue
                 if min(hi, o[1]) - max(lo, o[0]) <= 0:
                     continue
                 offset = o[end_of] - mine
+                if offset == 0:
+                    continue  # ends in line
                 report("S.4", END_SPACING, offset, mine + offset // 2, middle)
 
     # a strip shorter than the run length fully beside a longer one on an adjacent track (S.5)

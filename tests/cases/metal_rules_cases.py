@@ -20,7 +20,7 @@ PIN = 251
 # every rule that broken.gds breaks, once each
 EXPECTED = [
     "M2.S.2", "M2.S.3", "M2.S.4", "M2.S.5", "M3.S.2",
-    "M4.S.2", "M4.S.3", "M4.S.4", "M4.S.5", "M5.W.3", "M6.W.3", "M7.S.5",
+    "M4.S.2", "M4.S.3", "M4.S.4", "M4.S.5", "M5.W.3", "M6.W.3", "M6.S.4", "M7.S.5",
 ]
 
 
@@ -95,6 +95,11 @@ def build(broken):
     # M6 (horizontal, minimum 32 nm) W.3: a strap 96 nm (three times) or 64 nm (twice) wide
     x, y = at(1, 2)
     box(top, layout, "M6", x, y, x + 2000, y + (64 if d else 96))
+    # M6 S.4: wires on adjacent tracks in parallel with both ends in line (no gap between the ends,
+    # as lines A and C of the manual's figure), or with the right ends 1 nm apart
+    x, y = at(3, 2)
+    box(top, layout, "M6", x, y, x + 1000, y + 32)
+    box(top, layout, "M6", x, y + 64, x + 1000 + (1 if d else 0), y + 96)
     # M7 (vertical, pitch 64, wires 32 nm) S.5: a 40 nm stub beside a wire on the adjacent track,
     # or a 44 nm one
     x, y = at(2, 2)
