@@ -136,6 +136,8 @@ if {$nets_to_route == 0} {
   set route [list detailed_route \
     -droute_end_iter $eco_route_iterations \
     -or_seed $route_seed \
+    -via_in_pin_bottom_layer $via_in_pin_layer \
+    -via_in_pin_top_layer $via_in_pin_layer \
     -output_drc $out_dir/reports/eco_route_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1]

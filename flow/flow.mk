@@ -20,11 +20,17 @@ endif
 export RTL_FILES
 
 openroad_run = openroad -no_init -threads $(FLOW_THREADS) -exit
-flow_common = flow/kit.tcl flow/settings.tcl
+KIT_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+flow_common = flow/kit.tcl flow/settings.tcl $(FLOW_OUT)/tech.lef
 
-.PHONY: synth floorplan gpl place repair cts grt route eco-apply eco final gds layout-picture picture check-floorplan check-floorplan-rejects early
+.PHONY: tech-lef synth floorplan gpl place repair cts grt route eco-apply eco final gds layout-picture picture check-floorplan check-floorplan-rejects early
 
-synth:
+# the flow's technology LEF, written from the kit's by flow/tech_lef.py (its changes are listed there)
+tech-lef:
+	flow/stage.sh tech-lef $(FLOW_OUT)/tech.lef "$(KIT_TECH_LEF) flow/tech_lef.py" \
+	  $(PYTHON) flow/tech_lef.py $(KIT_TECH_LEF) $(FLOW_OUT)/tech.lef
+
+synth: tech-lef
 	flow/stage.sh synth $(FLOW_OUT)/synth.v \
 	  "$(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(flow_common)" \
 	  yosys -c flow/synth.tcl
@@ -32,7 +38,7 @@ synth:
 
 floorplan: synth
 	flow/stage.sh floorplan $(FLOW_OUT)/floorplan.odb \
-	  "$(FLOW_OUT)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(flow_common)" \
+	  "$(FLOW_OUT)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_keepouts.tcl $(flow_common)" \
 	  $(openroad_run) flow/floorplan.tcl
 	@cat $(FLOW_OUT)/reports/outline.txt
 

@@ -27,7 +27,7 @@ detailed_placement
 # global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
-pin_access
+pin_access -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer
 global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/grt_congestion.rpt
 
 # repair against global-route parasitics

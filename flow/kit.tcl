@@ -1,7 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 
-set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+# The flow reads its own technology LEF, which flow/tech_lef.py writes into the build folder from the
+# kit's (make tech-lef), with the end-of-line keep-outs of M4 to M7 reaching the adjacent track.
+set kit_tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set tech_lef [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]/tech.lef
 set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -33,6 +36,7 @@ set synth_dont_use [concat $dont_use SDF* ICG*]
 proc read_libraries {} {
   global tech_lef cell_lefs macro_lefs macro_libs
   suppress_message STA 1212
+  if {![file readable $tech_lef]} { error "$tech_lef is missing: make tech-lef writes it" }
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 

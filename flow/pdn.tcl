@@ -30,41 +30,5 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# M3 keep-outs around the M3 pads of the supply via stacks. A pad's sides are 28 and 34 nm long, and
-# its corners have jogs of 3 and 5 nm: short edges in the kit's design rule manual (M1-M3 Design
-# Rules: an edge of at most 36 nm), which need 25 nm to a wire's side and up to 31 nm to another short
-# edge (S.2 to S.5). The technology LEF lets the router come within 18 nm of them, so an obstruction
-# 13 nm larger than the pad on every side keeps every wire at least 31 nm away.
-set pad_keepout [ord::microns_to_dbu 0.013]
-set m3_layer [[ord::get_db_tech] findLayer M3]
-set m3_pads [dict create]
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial]} continue
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {![$sbox isVia]} continue
-      set via [$sbox getBlockVia]
-      if {$via eq "NULL"} continue
-      lassign [$sbox getViaXY] via_x via_y
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] ne $m3_layer} continue
-        set pad [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
-          [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
-        set key "$via_x,$via_y"
-        if {[dict exists $m3_pads $key]} {
-          lassign [dict get $m3_pads $key] x1 y1 x2 y2
-          lassign $pad px1 py1 px2 py2
-          set pad [list [expr {min($x1, $px1)}] [expr {min($y1, $py1)}] [expr {max($x2, $px2)}] [expr {max($y2, $py2)}]]
-        }
-        dict set m3_pads $key $pad
-      }
-    }
-  }
-}
-dict for {key pad} $m3_pads {
-  lassign $pad x1 y1 x2 y2
-  odb::dbObstruction_create [ord::get_db_block] $m3_layer [expr {$x1 - $pad_keepout}] [expr {$y1 - $pad_keepout}] \
-    [expr {$x2 + $pad_keepout}] [expr {$y2 + $pad_keepout}]
-}
-puts "M3 keep-outs around supply via pads: [dict size $m3_pads]"
-
+# keep-outs around the M3 and M4 pads of the supply via stacks
+source flow/pdn_keepouts.tcl

@@ -22,6 +22,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 detailed_route \
   -droute_end_iter $route_iterations \
   -or_seed $route_seed \
+  -via_in_pin_bottom_layer $via_in_pin_layer \
+  -via_in_pin_top_layer $via_in_pin_layer \
   -output_drc $out_dir/reports/route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
