@@ -215,7 +215,7 @@ The report's own port registers give the mean, so it differs from the mean over 
 Checks
 ~~~~~~
 
-``make check-handoff`` (``scripts/check_handoff.py``) fails when a view is missing or empty, when the GDS or a SPEF differs from the flow's, when OpenROAD cannot read the technology LEF, the abstract and a model together, or when the pins of the abstract or of a model differ from the netlist's ports in name or direction. It also fails on a pin off its edge, a signal pin above M7, supplies on other layers than M8 and M9, or obstructions other than the outline on M1 to M7. A model must come from its own corner's libraries alone and carry their voltage and temperature. Its setup and hold at each input must agree with the block's own figures within 0.5 ps, and its clock-to-output at each output within 5 ps. An SDC view must keep every comment and exception of its source and must not need ``at_mean_arrival``, and the insertion report must give a mean and a window for each clock and corner.
+``make check-handoff`` (``scripts/check_handoff.py``) fails when a view is missing or empty, when the GDS or a SPEF differs from the flow's, when OpenROAD cannot read the flow's technology LEF (written from the kit's by ``flow/tech_lef.py``, with router rules only), the abstract and a model together, or when the pins of the abstract or of a model differ from the netlist's ports in name or direction. It also fails on a pin off its edge, a signal pin above M7, supplies on other layers than M8 and M9, or obstructions other than the outline on M1 to M7. A model must come from its own corner's libraries alone and carry their voltage and temperature. Its setup and hold at each input must agree with the block's own figures within 0.5 ps, and its clock-to-output at each output within 5 ps. An SDC view must keep every comment and exception of its source and must not need ``at_mean_arrival``, and the insertion report must give a mean and a window for each clock and corner.
 
 The block's own figures come from the session that wrote the model, on the same parasitics, with the uncertainty and the derates taken off. Setup is the period less the input's arrival and its setup slack, hold is the input's arrival less its hold slack, and clock-to-output is the output's arrival with the SDC's 5 fF load. Setup and hold then differ by rounding alone. An output table extends the block's arrival along the load axis with the driver's own Liberty table at a lumped load, while the block drives the extracted net of the port, and in the release run the two parted by up to 0.80 ps at SS and 0.76 ps at FF (3.7 ps at FF on the layout of signoff-2). The reset inputs are not compared, because ``set_max_delay`` bounds them and no check arc of a model can carry that bound.
 

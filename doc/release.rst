@@ -66,7 +66,7 @@ Closed in 1.0:
 
 Open in 1.0, with their figures from the release run:
 
-* The release GDS breaks the kit's metal rules where ``signoff`` did not look: its drc reads a sample of 10 um windows of a die this large, and its deck does not measure every gap at a short edge. The ``core_clk`` pin is an M5 box 48 nm wide, an even multiple of the 24 nm minimum width, which rule M5.W.3 forbids, at (118.860, 198.450) um; the flow of the release commit draws it so. By the same flow, router and supply via stacks, the release layout has gaps of about 21 nm beside the 28 and 34 nm sides of the stacks' M3 pads, where the kit's M1-M3 rules ask for 25 to 31 nm, gaps of 18 to 20 nm at the M1 pads of the router's vias that stick out of cell pins, and wire ends on adjacent tracks of M4 to M6 closer than the manual's 40 and 44 nm; these were found in the flow's small example design or in the layout of a later commit, and were not measured on the release GDS. Later commits draw the pin 24 nm wide, keep the router 31 nm off the M3 pads, and measure these rules over the whole die (``make check-metal-rules``); the release layout has not been rebuilt with them.
+* The release GDS breaks the kit's metal rules where ``signoff`` did not look: its drc reads a sample of 10 um windows of a die this large, and its deck does not measure every gap at a short edge. The ``core_clk`` pin is an M5 box 48 nm wide, an even multiple of the 24 nm minimum width, which rule M5.W.3 forbids, at (118.860, 198.450) um; the flow of the release commit draws it so. By the same flow, router and supply via stacks, the release layout has gaps of about 21 nm beside the 28 and 34 nm sides of the stacks' M3 pads, where the kit's M1-M3 rules ask for 25 to 31 nm, gaps of 18 to 20 nm at the M1 pads of the router's vias that stick out of cell pins, and wire ends on adjacent tracks of M4 to M6 closer than the manual's 40 and 44 nm; these were found in the flow's small example design or in the layout of a later commit, and were not measured on the release GDS. Later commits draw the pin 24 nm wide, keep the router 31 nm off the M3 pads, measure these rules over the whole die (``make check-metal-rules``) and, from 5cd9339, give the router rules for the M1 pads and the M4 to M7 wire ends; the release layout has not been rebuilt with them.
 * ``core_clk`` skew 84.5 ps at SS against 80 ps. Three write data registers of one SRAM wrapper are clocked 12.5 ps before any other sink; without them the skew is 72.1 ps. They are not port registers, so the integrator's budgets do not change.
 * Starting utilization 54.6% against 54% within 0.5 points, in the outline fixed at RTL freeze; it has no effect on the views.
 * Detailed routing needs about 48 GB (47.8 GB in the release run), against the 40 GB aimed at; the route stage adds a swap file where the machine has less than 56 GB of memory and swap.

@@ -2,7 +2,7 @@
 
 `ldm_demapper` is the joint MIMO layered-division-multiplexing demapper of a terrestrial TV demodulator, built as an ASAP7 hard macro at 995.328 MHz. For each cell of two cross-polarized streams it runs a prior-weighted sorted-enumeration sphere search over a four-level real tree (core QPSK or 16QAM superposed on enhanced 16QAM or 64QAM) in two six-slot search lanes, and sends extrinsic 8-bit LLRs for both layers. Cells and priors are held in ping-pong tiles of eight SRAM macros. Configuration comes over a 100 MHz register ring.
 
-The figures in this README come from layout run 18 (`runs/layout-18.rst`), `make signoff` of commit `eedafea` from a clean checkout in an empty build folder, whose RTL is that of `a014283`; the commits after `eedafea` change documents and run records only. The run was stopped once in its ECO stage and went on from that stage in a new clone of the same commit with the same build folder, every earlier stage being up to date by the content of its inputs. `signoff` gave SIGNOFF PASS on it (signoff-12): 29 checks passed, among them slack in both modes at every corner (setup +9.2 ps at SS, hold +5.2 ps at FF), electrical, clocks, routing with no marker, drc in its sample of windows, lvs, ir, power and record. `signoff/pending` holds one row, a 'tool:' row for drc added after that run (below). Five of the six own checks pass. The sixth, the metal rules check (`make check-metal-rules`), fails: over the whole die the GDS breaks the kit's rules M1.S.2, M1.S.4 and M1.S.5 (51,596 gaps of 18 to 30 nm beside the M1 pads of the router's vias) and S.3 to S.5 of M4, M5 and M6 (8,935 wire ends on adjacent tracks), which `signoff`'s drc does not show, since it reads 96 of the die's 480 windows of 10 um and its deck does not measure these gaps (Status, Open). So `make signoff` ended with an error, and the closure target of the specification, one `make signoff` from a clean checkout with SIGNOFF PASS and every own check passing, is not met. The clock pin that broke M5.W.3 in the GDS of layout runs 16 and 17 is now as wide as an M5 wire, and the M3 gaps of 21 nm beside the supply via stacks are gone (M3 smallest gap 32 nm at S.2 and S.4).
+The figures in this README come from layout run 18 (`runs/layout-18.rst`), `make signoff` of commit `eedafea` from a clean checkout in an empty build folder, whose RTL is that of `a014283`; the commits after `eedafea` up to `484eca8` change documents and run records only, and those from `405c425` on change the metal rules check and the flow's router rules (Status, Open), so no finished layout has them yet. The run was stopped once in its ECO stage and went on from that stage in a new clone of the same commit with the same build folder, every earlier stage being up to date by the content of its inputs. `signoff` gave SIGNOFF PASS on it (signoff-12): 29 checks passed, among them slack in both modes at every corner (setup +9.2 ps at SS, hold +5.2 ps at FF), electrical, clocks, routing with no marker, drc in its sample of windows, lvs, ir, power and record. `signoff/pending` holds one row, a 'tool:' row for drc added after that run (below). Five of the six own checks pass. The sixth, the metal rules check (`make check-metal-rules`), fails: over the whole die the GDS breaks the kit's rules M1.S.2, M1.S.4 and M1.S.5 (51,596 gaps of 18 to 30 nm beside the M1 pads of the router's vias) and S.3 to S.5 of M4, M5 and M6 (8,935 wire ends on adjacent tracks), which `signoff`'s drc does not show, since it reads 96 of the die's 480 windows of 10 um and its deck does not measure these gaps (Status, Open). So `make signoff` ended with an error, and the closure target of the specification, one `make signoff` from a clean checkout with SIGNOFF PASS and every own check passing, is not met. The clock pin that broke M5.W.3 in the GDS of layout runs 16 and 17 is now as wide as an M5 wire, and the M3 gaps of 21 nm beside the supply via stacks are gone (M3 smallest gap 32 nm at S.2 and S.4).
 
 Release 1.0 is commit `44ca946` (tag `release-1.0`, release notes `doc/release.rst`), built from the RTL before the last two RTL changes: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of `ca1a3d5` gave SIGNOFF PASS with the release bars (layout run 8, signoff-5, `runs/layout-8.rst`), and two own checks failed on that layout (`core_clk` skew 84.5 ps against 80 ps at SS, starting utilization 54.6% against 54%). Its GDS has the 48 nm clock pin that breaks M5.W.3, which signoff-5's drc sample did not show, and, made by the same flow and router, most likely the M3, M1 and M4 to M6 faults above, which were not measured on it (release notes, Open in 1.0).
 
@@ -50,8 +50,8 @@ Closed:
 - Post-route ECO as scripted stages. `eco-apply` (`flow/eco.tcl`, `flow/eco_apply.tcl`) swaps thresholds on the extraction of the routed database, buffers early clock sinks, splits the nets over the slew limit into groups of at most 16 loads and those of its own near the limit, sizes for setup in rounds that are undone when the extraction reads them worse, delays the clock of capture registers under +10 ps of setup where their inputs have hold slack for it (useful skew; the scan input is left out, since the hold repair after it mends that input), repairs hold, and legalizes only its own cells. `eco` (`flow/eco_route.sh`) first lists the nets whose route-stage wires end on a worker edge of the router's first three passes over a pin of their own net (`flow/eco_boundary_nets.py`), the cause of DRT-1231 (a pin without an access point) found in layout run 15, destroys their wires, and routes them with the repaired nets; each attempt runs in an OpenROAD process of its own, a DRT-1231 all the same moves the named cells a few sites (at most two attempts) and then routes every signal net with the global route's guides kept. Then `flow/eco_touch.tcl` swaps thresholds on the extraction of the routed result. In layout run 18 the first attempt routed the 218 repaired nets and 113 listed nets with no violation in 25 min 54 s of passes and left setup +9.2 ps, FF hold +5.0 ps and no pin over the slew limit (eco-18).
 
 Open (`signoff/pending` holds the 'tool:' row of the first item):
-- Closure from one run: layout run 18, one `make signoff` of `eedafea` from a clean checkout (stopped once and continued from its ECO stage), gave SIGNOFF PASS and five passing own checks, but the metal rules check failed, so no run yet meets the specification's closure target.
-- Metal rules over the whole die: the own metal rules check (`scripts/metal_rules.py`) fails on the GDS of layout run 18 (`build/flow/reports/metal_rules.txt`, quoted in `runs/layout-18.rst`). Broken, with the smallest measured value: M1.S.2 28,255 gaps (18 nm against 25), M1.S.4 16,333 (19 nm against 31), M1.S.5 7,008 (18 nm against 31); M4.S.3 113 (7 nm against 40), M4.S.4 2,571 (0 nm against 40), M4.S.5 5,608 (1 nm against 44); M5.S.4 210 and M5.S.5 393 (0 and 1 nm); M6.S.4 34 and M6.S.5 6 (0 and 1 nm). Met: W.3 of M4 to M7, every rule of M2 and M3 (smallest M3 gap at a short edge 32 nm), S.2 of M4 to M7 and M7 throughout. Causes as read: 49,643 of the 51,596 M1 markers lie within 15 nm of a part of a router via's M1 pad (V1) that sticks out of every other M1 shape (183,086 such parts at 502,098 vias); in the flow's small example design such parts stand where the via is on an M1 track 1 nm off the pin's centre, or at the corner of an L-shaped pin. All 113 M4.S.3 markers lie within 60 nm of the M4 pads of supply via stacks, which stand off the M4 tracks; the M4.S.4 and M4.S.5 markers but 27 lie away from them, between ends of the router's wires and via pads on adjacent tracks. The check reads S.4 as the offset between the ends of two wires with a parallel run on adjacent tracks, as the design rule manual's figure draws it, so ends in line (offset 0) count as broken: 166 on M4, 21 on M5 and 9 on M6. The technology LEF gives the router only plain spacings on these layers, so it does not see these gaps; no fix has been tried yet. `signoff`'s drc passes on this layout, with `--seed 4` too: it reads 96 of the die's 480 windows, and its deck does not measure these gaps, so it cannot judge the design rules of this die, and the own check stands in over the whole die. That is the 'tool:' row for drc in `signoff/pending`, added after signoff-12; `signoff run --only drc` with the row passes and notes that nothing fails under it.
+- Closure from one run: layout run 18, one `make signoff` of `eedafea` from a clean checkout (stopped once and continued from its ECO stage), gave SIGNOFF PASS and five passing own checks, but the metal rules check failed, so no run yet meets the specification's closure target. Layout run 19, `make signoff` of `5cd9339` from a clean checkout, the first layout with the router rules of the next item, was started at 00:54 UTC on 2026-12-31 and has no figures yet (`runs/layout-19.rst`).
+- Metal rules over the whole die: the own metal rules check (`scripts/metal_rules.py`) fails on the GDS of layout run 18 (`build/flow/reports/metal_rules.txt`, quoted in `runs/layout-18.rst`). Broken, as the check of `eedafea` counted them, with the smallest measured value: M1.S.2 28,255 gaps (18 nm against 25), M1.S.4 16,333 (19 nm against 31), M1.S.5 7,008 (18 nm against 31); M4.S.3 113 (7 nm against 40), M4.S.4 2,571 (0 nm against 40), M4.S.5 5,608 (1 nm against 44); M5.S.4 210 and M5.S.5 393 (0 and 1 nm); M6.S.4 34 and M6.S.5 6 (0 and 1 nm). Met: W.3 of M4 to M7, every rule of M2 and M3 (smallest M3 gap at a short edge 32 nm), S.2 of M4 to M7 and M7 throughout. That check counted two ends in line on adjacent tracks (offset 0) as breaking S.4: 166 of the M4.S.4 markers, 21 of M5's and 9 of M6's. From `405c425` the check reads S.4 as the manual's figure of the M4-M5 rules (Fig. 3.14.2) draws it, with ends in line meeting it and offsets of 1 to 39 nm breaking it, and its cases in CI hold one of each; the GDS of layout run 18 was not measured again with it, since that build folder is on the machine before. Causes as read on layout run 18: 49,643 of the 51,596 M1 markers lie within 15 nm of a part of a router via's M1 pad (V1) that sticks out of every other M1 shape; all 113 M4.S.3 markers lie within 60 nm of the off-track M4 pads of supply via stacks; the other M4 to M6 markers lie between ends of the router's wires and via pads on adjacent tracks. The flow from `5cd9339` gives the router these rules (`flow/tech_lef.py`, `flow/route_settings.tcl`, `flow/pdn_keepouts.tcl`): the kit's end-of-line keep-outs of M4 to M7, which at 1000 database units per micron reach exactly to the adjacent track and so never saw it, reach one unit past it; its M1 keep-out, which at those units never counted an 18 nm end, counts them; pin access and both detailed routes keep a via's M1 pad inside the cell pin; a minimum step on M1 forbids two M1 edges under 19 nm in a row, which a pad standing out of the inner corner of an L-shaped pin makes within three M1 widths of a cell's side, where pin access does not measure the overhang; and each supply via stack's M4 pad gets an obstruction over the track wire that it cuts into. On the kit's reference flow's gcd example (run rules-1, `runs/rules-1.rst`) these took the broken gaps from 136 and 108 (at 65% and 80% placement density) to none, with no router violation; the example has no ICG cell, whose own M1 has two edges under 19 nm in a row, as 42 of the 636 cell masters do. Whether they hold on this block is open until layout run 19 (Closure, above) is measured. `signoff`'s drc passes on layout run 18, with `--seed 4` too: it reads 96 of the die's 480 windows, and its deck does not measure these gaps, so it cannot judge the design rules of this die, and the own check stands in over the whole die. That is the 'tool:' row for drc in `signoff/pending`, added after signoff-12; `signoff run --only drc` with the row passes and notes that nothing fails under it. It has not been run again, since no GDS of the current flow exists yet.
 - Run time: no uninterrupted `make signoff` of the current flow has been timed on this machine. Layout run 18 was stopped once in its ECO stage; its stages without the stopped attempt add up to 4 h 25 min, within the 6.5 hours that the release run was held to: synthesis to eco-apply 2 h 55 min (global placement 32 min, tree 14, global route 33, detailed route 62, eco-apply 25), and, after the stop, eco 42 min, final and GDS 6 min, and `signoff` with the own checks beside it 42 min. Layout run 17, one uninterrupted run of `ac98c08` on the machine before, took 7 h 28 min, its detailed route 2 h 10 min.
 - The detailed router needs about 48 GB, against the 40 GB aimed at (47.8 GB in route-8, route-11, route-12, route-15 and route-18, 47.6 to 47.8 GB in the ECO routes of layout runs 11, 12, 16 and 18); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed. Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets are not split. With the current RTL, setup fell from +15.4 ps at global route to -20.6 ps on the routed extraction (route-14, route-15) and to -32.8 ps with the M3 keep-outs (route-18), and the ECO stage's swaps and useful skew recover it (+13.1 ps in eco-16, +9.2 ps in eco-18).
 - The ECO stage: the boundary scan listed 113 nets in layout runs 16 and 18, of which only `net24842` is known to stop the router; which others would have, is not tested, so the list may be longer than it needs to be. The move of cells and the route of every net, its later fallbacks, did not run in layout runs 16 to 18; the route of every net left setup -16.6 ps and 3,838 router violations in layout run 14 (`runs/layout-14.rst`).
@@ -79,7 +79,7 @@ The block is one flat level, so flat timing across a hierarchy does not apply, a
 | clock tree | `make check-clock-tree` (`scripts/clock_tree_check.tcl`) | `core_clk` insertion at most 350 ps and skew at most 80 ps at SS over every register and the eight SRAM clock pins |
 | port insertion | `make check-port-insertion` (`scripts/port_insertion.tcl`) | arrival at every port register at SS and FF, within 40 ps of the mean; writes the report for the top-level owner |
 | size | `make check-size` (`scripts/size_check.tcl`) | SLVT share at most 35%, placed cells against the planned 155,000 (within 10%), starting utilization 54% and the 1.2:1 outline |
-| metal rules | `make check-metal-rules` (`scripts/metal_rules.py`) | over the whole die of the GDS, from the kit's design rule manual: the gaps at short edges of M1 to M3 (S.2 to S.5), W.3 of M4 to M7 (no width across the routing direction that is an even multiple of the minimum) and the gaps at wire ends of M4 to M7 (S.2 to S.5), each with its count and smallest measured value; writes `build/flow/reports/metal_rules.txt` |
+| metal rules | `make check-metal-rules` (`scripts/metal_rules.py`) | over the whole die of the GDS, from the kit's design rule manual: the gaps at short edges of M1 to M3 (S.2 to S.5), W.3 of M4 to M7 (no width across the routing direction that is an even multiple of the minimum) and the gaps at wire ends of M4 to M7 (S.2 to S.5; two ends in line on adjacent tracks meet S.4, as the manual's Fig. 3.14.2 draws lines A and C), each with its count and smallest measured value; writes `build/flow/reports/metal_rules.txt` |
 
 Bad inputs: `--inject` options of the simulation scripts, `tests/cases/metal_rules_cases.py` (`make check-metal-rules-cases`, run in CI: one layout with each arrangement at its limit, which must pass, and one with each just inside, which must fail with exactly the rules that it breaks), `tests/cases/xprop_request_unreset.txt` (`make check-xprop-rejects`), `tests/cases/clock_*_bad*`, `size_*_bad*` and `handoff_*`. Clock-path slew has no own check, because neither SDC sets `set_max_transition -clock_path`. The scan flush does not check hold on the scan path, and the reset runs cover only an idle start.
 
@@ -101,7 +101,7 @@ Bad inputs: `--inject` options of the simulation scripts, `tests/cases/metal_rul
 
 ## Tools
 
-The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Sign-off is the installed `signoff` command, which the project requires; only its verdict SIGNOFF PASS counts as signed off. On this die its drc reads a sample of windows and does not measure every gap at a short edge, so the own metal rules check stands in for the design rules over the whole die, and `signoff/pending` keeps a 'tool:' row for drc (Status, Open).
+The flow needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The flow reads its own technology LEF, which `make tech-lef` writes into the build folder from the kit's with the changes that `flow/tech_lef.py` lists and explains; the repository holds only that generator. Sign-off is the installed `signoff` command, which the project requires; only its verdict SIGNOFF PASS counts as signed off. On this die its drc reads a sample of windows and does not measure every gap at a short edge, so the own metal rules check stands in for the design rules over the whole die, and `signoff/pending` keeps a 'tool:' row for drc (Status, Open).
 
 Installation step for layout: the detailed router needs about 48 GB, so `make route` first runs `flow/swap.sh`, which checks that memory and swap together hold 56 GB (`FLOW_ROUTE_MEMORY_GB`) and otherwise adds a swap file under `/var/cache` (root, and that much free disk, are needed; `FLOW_SWAP_FILE` names the file).
 
@@ -112,6 +112,7 @@ Installation step for layout: the detailed router needs about 48 GB, so `make ro
 | `make test` | model self-test and `signoff run --only lock,design,bench` |
 | `make bench` | the testbench with Verilator, the RTL's assertions on, and the project's own simulation models |
 | `make mutants` | bench, coverage and mutants in `signoff` |
+| `make tech-lef` | the flow's technology LEF, `build/flow/tech.lef`, written from the kit's by `flow/tech_lef.py` |
 | `make place` | synthesis, floorplan, global placement with scan stitching, and placement with electrical repair |
 | `make repair` | setup repair on the placed database, a stage of its own |
 | `make cts` | clock trees, then setup and hold repair at SS and FF |
