@@ -140,8 +140,13 @@ grt-18      eedafea   global route        +15.4     0.0          +28.6 / +7.0   
 route-18    eedafea   detailed route      -32.8     -0.65        +21.8 / +1.3            0     22,218     ``layout-18.rst``
 eco-18      eedafea   ECO, touched nets   +9.2      0.0          +24.7 / +5.0            0     22,025     ``layout-18.rst``
 signoff-12  eedafea   signoff PASS        +9.2      0.0          +26.3 / +5.2            0     22,025     ``layout-18.rst``
+gpl-19      5cd9339   global placement    -119.1    -3.34        -8.4 / -14.8                  20,103     ``layout-19.rst``
+place-19    5cd9339   placement           -76.2     -2.33        +8.7 / -13.9                  20,590     ``layout-19.rst``
+repair-19   5cd9339   setup repair        +19.5     0.0          +8.7 / -13.9                  20,591     ``layout-19.rst``
+cts-19      5cd9339   clock tree          +20.4     0.0          -13.7 / -22.9                 21,748     ``layout-19.rst``
+grt-19      5cd9339   global route        +10.1     0.0          +26.0 / +7.1                  22,225     ``layout-19.rst``
 =========== ========= =================== ========= ============ ============= ========= ===== ========== ============================
 
 The area column gives the standard-cell area without the macros (7,022 um2) and with the taps. Global placement of gpl-1 and gpl-2 was timing driven, and their figures are before placement repair. Run grt-2 is the global route stage of 64b3fc0 with other layer adjustments, on the database of route-1. Runs cts-1 and cts-2 used earlier states of the clock tree stage of 7b30fc2 (marked with an asterisk), whose differences ``cts-2.rst`` gives, and their timing has propagated clocks. The commit is that of the RTL for the synthesis and global placement rows up to gpl-2, and that of the flow scripts for place-2 and the later rows, whose RTL is def2972; synth-3 differs from synth-2 in the synthesis script only. Synth-4 has the RTL of 52ba268 and the synthesis script of synth-3. Run eco-3 stops before the detailed route, which did not fit in memory; its timing has the extraction of route-1 on every net except the nets of the cells that it adds, which carry placement estimates.
 
-Runs gpl-18 to signoff-12 are layout run 18, one ``make signoff`` from a clean checkout of eedafea, stopped once in the ECO stage and continued from that stage in a new clone of the same commit with the same build folder; its stages add up to 4 h 25 min without the stopped attempt. The M3 keep-outs first change the global route stage; the route-18 row is the ECO stage's first line, the area of eco-18 and signoff-12 is the command's cell area, and signoff-12 gave SIGNOFF PASS with 29 checks passed, while the own metal rules check failed on its GDS (M1 gaps at short edges and wire ends on adjacent tracks of M4 to M6) and the other five own checks passed. Runs gpl-17 to signoff-11 are layout run 17, one ``make signoff`` from a clean checkout of ac98c08 in 7 h 28 min; every figure through the ECO stage equals layout runs 15 and 16, and signoff-11 gave SIGNOFF PASS with signoff-10's figures and every own check passing. Its GDS, like layout run 16's, breaks the kit's rule M5.W.3 at the clock pin, which the drc samples of signoff-10 and signoff-11 did not cover, and the metal rules check of later commits was not run on it (``layout-17.rst``). Runs eco-16 and signoff-10 (marked) are layout run 16: the ECO stage, final, GDS and sign-off of ac98c08 on layout run 15's build folder, whose stages through the route ac98c08 leaves unchanged, so not a run from a clean checkout of one commit; signoff-10 gave SIGNOFF PASS with 29 checks passed and every own check passing, and its area is the command's cell area. Run eco-15 is the ECO stage of d5b7f0f in layout run 15, stopped in its second targeted route after DRT-1231; its row is the stage's last line before its detailed route, with the new nets on placement estimates. Runs gpl-15 to route-15 are one ``make route`` from a clean checkout of 79a8f49 on a new machine, followed in the same clone and build folder by ``make signoff`` of d5b7f0f, which changes only the ECO stage; every summary through grt-15 and the route stage's router counts equal layout run 14's, and the route-15 row is the ECO stage's first line. Runs gpl-14 to eco-14 and signoff-9 are one ``make signoff`` from a clean checkout of 9d4554b; the route-14 row is the ECO stage's first line, and signoff-9 failed slack and record with 27 checks passed. Run eco-14b (marked) is the ECO stage of 3e11327 on a copy of layout run 14's build folder, not a run from a clean checkout. It was stopped in the third pass of its full reroute after DRT-1231, and its row is the stage's last line before its detailed route, with the new nets on placement estimates. Runs gpl-13 to repair-13 are one ``make signoff`` from a clean checkout of ada5fa4 that stopped in the tree stage on a name taken by the placement stage's gate copies, and cts-13p (marked) is the tree stage of 9d4554b on repair-13's database at 6 threads. Runs gpl-12 to eco-12 and signoff-7 are one ``make signoff`` from a clean checkout of a40c856, which ended in 4 h 05 min with SIGNOFF FAIL on the slew of one net at FF alone and every own check passing; the route-12 row is the ECO stage's first line, and the area of eco-12 and signoff-7 is the command's cell area. Runs eco-12b and signoff-8 (marked) are the ECO stage of 8b65b2c and the stages and sign-off after it on a copy of layout run 12's build folder, not a run from a clean checkout. Runs gpl-11 to eco-11 and signoff-6 are one ``make signoff`` from a clean checkout of 8e0fc96 (the build inputs of 652cab4) on a new machine, which ended in 4 h 59 min with SIGNOFF FAIL on clock pin slew at TT alone and every own check passing; the route-11 row is the ECO stage's first line, and the area of eco-11 and signoff-6 is the command's cell area. Runs gpl-10 to route-10 are one ``make signoff`` from a clean checkout of 652cab4 that ended when the machine was shut down after the route stage's router had finished; its DRC figure is the router's last pass, and nothing after it was kept. Runs gpl-9 to eco-9 are one ``make signoff`` from a clean checkout of 93083ef that stopped in the ECO stage's detailed route (DRT-1231), so it has no sign-off; the route-9 row is the ECO stage's first line (the route stage's wires on the ECO stage's extraction), and the eco-9 row its last line before its detailed route, with the new nets on placement estimates. Run eco-9t is the ECO stage's ``eco_route.tcl`` of ad5d3c4 on the database of eco-9; its router stopped with DRT-1231 in each attempt. Run eco-9f is the ``eco_route.tcl`` of 27000db on the same database with every signal wire destroyed before the router (marked), and touch-9f is ``flow/eco_touch.tcl`` of 652cab4 on eco-9f's routed database and extraction. Run eco-9p is the ECO stage of 652cab4 up to its detailed route, on route-9's database. Runs gpl-8b to cts-8b are the flow of ca1a3d5 with synthesis buffering bounded at 16 loads (marked), at 2 threads under ``nice 19`` beside the release run, so they differ from the 14-thread rows in thread count too. Run eco-8a is the ECO stage's ``eco_apply.tcl`` of ca1a3d5 with the clock skew step added (marked), on route-7's database, whose first row stops before the detailed route, with the new nets on placement estimates, and whose second row is the detailed route, final extraction and clock tree check run on it afterwards. Runs gpl-8 to eco-8 and signoff-5 are the release run, one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of ca1a3d5; every figure through the ECO equals layout run 7, and the area of eco-8 (marked) is that of grt-8. Runs gpl-7 to eco-7 are one ``make signoff`` at a8c2b57 from an empty build folder; every figure through the ECO equals layout run 6 and eco-6, and its area (marked) is that of grt-7. Runs gpl-7a and place-7a are the flow of befa45b with global placement not timing driven (marked), stopped in the repair stage at -180.9 ps. Run eco-6 is the ECO stage of befa45b on route-6; its area (marked) is route-6's, since its 63 added cells were not summed. Sign-off on it (signoff-3) was stopped by a machine restart about 35 minutes in, before its verdict; ``eco-6.rst`` gives the checks that had finished. Run route-6 is timed on the flow's own extraction of its routed database, with no ECO. Runs gpl-6 to grt-6 are one ``make grt`` on the netlist of synth-6 (RTL of 0144122); grt-6 ran the global route stage of 9d098a5 on the tree of cts-6. Run margin-1 (``margin-1.rst``) is no flow run. It compares the setup slack of cts-5, grt-1 and route-1 endpoint by endpoint and derives from it the setup margin that repair needs before routing. Run rules-1 (``rules-1.rst``) is no run of this block: it lays out the kit's reference flow's gcd example with and without the router rules of 3a3fee9 to 5cd9339 for the M1 and M4 to M7 gaps and measures each GDS with the metal rules check.
+Runs gpl-18 to signoff-12 are layout run 18, one ``make signoff`` from a clean checkout of eedafea, stopped once in the ECO stage and continued from that stage in a new clone of the same commit with the same build folder; its stages add up to 4 h 25 min without the stopped attempt. The M3 keep-outs first change the global route stage; the route-18 row is the ECO stage's first line, the area of eco-18 and signoff-12 is the command's cell area, and signoff-12 gave SIGNOFF PASS with 29 checks passed, while the own metal rules check failed on its GDS (M1 gaps at short edges and wire ends on adjacent tracks of M4 to M6) and the other five own checks passed. Runs gpl-17 to signoff-11 are layout run 17, one ``make signoff`` from a clean checkout of ac98c08 in 7 h 28 min; every figure through the ECO stage equals layout runs 15 and 16, and signoff-11 gave SIGNOFF PASS with signoff-10's figures and every own check passing. Its GDS, like layout run 16's, breaks the kit's rule M5.W.3 at the clock pin, which the drc samples of signoff-10 and signoff-11 did not cover, and the metal rules check of later commits was not run on it (``layout-17.rst``). Runs eco-16 and signoff-10 (marked) are layout run 16: the ECO stage, final, GDS and sign-off of ac98c08 on layout run 15's build folder, whose stages through the route ac98c08 leaves unchanged, so not a run from a clean checkout of one commit; signoff-10 gave SIGNOFF PASS with 29 checks passed and every own check passing, and its area is the command's cell area. Run eco-15 is the ECO stage of d5b7f0f in layout run 15, stopped in its second targeted route after DRT-1231; its row is the stage's last line before its detailed route, with the new nets on placement estimates. Runs gpl-15 to route-15 are one ``make route`` from a clean checkout of 79a8f49 on a new machine, followed in the same clone and build folder by ``make signoff`` of d5b7f0f, which changes only the ECO stage; every summary through grt-15 and the route stage's router counts equal layout run 14's, and the route-15 row is the ECO stage's first line. Runs gpl-14 to eco-14 and signoff-9 are one ``make signoff`` from a clean checkout of 9d4554b; the route-14 row is the ECO stage's first line, and signoff-9 failed slack and record with 27 checks passed. Run eco-14b (marked) is the ECO stage of 3e11327 on a copy of layout run 14's build folder, not a run from a clean checkout. It was stopped in the third pass of its full reroute after DRT-1231, and its row is the stage's last line before its detailed route, with the new nets on placement estimates. Runs gpl-13 to repair-13 are one ``make signoff`` from a clean checkout of ada5fa4 that stopped in the tree stage on a name taken by the placement stage's gate copies, and cts-13p (marked) is the tree stage of 9d4554b on repair-13's database at 6 threads. Runs gpl-12 to eco-12 and signoff-7 are one ``make signoff`` from a clean checkout of a40c856, which ended in 4 h 05 min with SIGNOFF FAIL on the slew of one net at FF alone and every own check passing; the route-12 row is the ECO stage's first line, and the area of eco-12 and signoff-7 is the command's cell area. Runs eco-12b and signoff-8 (marked) are the ECO stage of 8b65b2c and the stages and sign-off after it on a copy of layout run 12's build folder, not a run from a clean checkout. Runs gpl-11 to eco-11 and signoff-6 are one ``make signoff`` from a clean checkout of 8e0fc96 (the build inputs of 652cab4) on a new machine, which ended in 4 h 59 min with SIGNOFF FAIL on clock pin slew at TT alone and every own check passing; the route-11 row is the ECO stage's first line, and the area of eco-11 and signoff-6 is the command's cell area. Runs gpl-10 to route-10 are one ``make signoff`` from a clean checkout of 652cab4 that ended when the machine was shut down after the route stage's router had finished; its DRC figure is the router's last pass, and nothing after it was kept. Runs gpl-9 to eco-9 are one ``make signoff`` from a clean checkout of 93083ef that stopped in the ECO stage's detailed route (DRT-1231), so it has no sign-off; the route-9 row is the ECO stage's first line (the route stage's wires on the ECO stage's extraction), and the eco-9 row its last line before its detailed route, with the new nets on placement estimates. Run eco-9t is the ECO stage's ``eco_route.tcl`` of ad5d3c4 on the database of eco-9; its router stopped with DRT-1231 in each attempt. Run eco-9f is the ``eco_route.tcl`` of 27000db on the same database with every signal wire destroyed before the router (marked), and touch-9f is ``flow/eco_touch.tcl`` of 652cab4 on eco-9f's routed database and extraction. Run eco-9p is the ECO stage of 652cab4 up to its detailed route, on route-9's database. Runs gpl-8b to cts-8b are the flow of ca1a3d5 with synthesis buffering bounded at 16 loads (marked), at 2 threads under ``nice 19`` beside the release run, so they differ from the 14-thread rows in thread count too. Run eco-8a is the ECO stage's ``eco_apply.tcl`` of ca1a3d5 with the clock skew step added (marked), on route-7's database, whose first row stops before the detailed route, with the new nets on placement estimates, and whose second row is the detailed route, final extraction and clock tree check run on it afterwards. Runs gpl-8 to eco-8 and signoff-5 are the release run, one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of ca1a3d5; every figure through the ECO equals layout run 7, and the area of eco-8 (marked) is that of grt-8. Runs gpl-7 to eco-7 are one ``make signoff`` at a8c2b57 from an empty build folder; every figure through the ECO equals layout run 6 and eco-6, and its area (marked) is that of grt-7. Runs gpl-7a and place-7a are the flow of befa45b with global placement not timing driven (marked), stopped in the repair stage at -180.9 ps. Run eco-6 is the ECO stage of befa45b on route-6; its area (marked) is route-6's, since its 63 added cells were not summed. Sign-off on it (signoff-3) was stopped by a machine restart about 35 minutes in, before its verdict; ``eco-6.rst`` gives the checks that had finished. Run route-6 is timed on the flow's own extraction of its routed database, with no ECO. Runs gpl-6 to grt-6 are one ``make grt`` on the netlist of synth-6 (RTL of 0144122); grt-6 ran the global route stage of 9d098a5 on the tree of cts-6. Run margin-1 (``margin-1.rst``) is no flow run. It compares the setup slack of cts-5, grt-1 and route-1 endpoint by endpoint and derives from it the setup margin that repair needs before routing. Runs gpl-19 to grt-19 are layout run 19, one ``make signoff`` from a clean checkout of 5cd9339 with the router rules for M1 and M4 to M7, still in its detailed route when this table was last written. Run rules-1 (``rules-1.rst``) is no run of this block: it lays out the kit's reference flow's gcd example with and without the router rules of 3a3fee9 to 5cd9339 for the M1 and M4 to M7 gaps and measures each GDS with the metal rules check.

@@ -50,7 +50,7 @@ Closed:
 - Post-route ECO as scripted stages. `eco-apply` (`flow/eco.tcl`, `flow/eco_apply.tcl`) swaps thresholds on the extraction of the routed database, buffers early clock sinks, splits the nets over the slew limit into groups of at most 16 loads and those of its own near the limit, sizes for setup in rounds that are undone when the extraction reads them worse, delays the clock of capture registers under +10 ps of setup where their inputs have hold slack for it (useful skew; the scan input is left out, since the hold repair after it mends that input), repairs hold, and legalizes only its own cells. `eco` (`flow/eco_route.sh`) first lists the nets whose route-stage wires end on a worker edge of the router's first three passes over a pin of their own net (`flow/eco_boundary_nets.py`), the cause of DRT-1231 (a pin without an access point) found in layout run 15, destroys their wires, and routes them with the repaired nets; each attempt runs in an OpenROAD process of its own, a DRT-1231 all the same moves the named cells a few sites (at most two attempts) and then routes every signal net with the global route's guides kept. Then `flow/eco_touch.tcl` swaps thresholds on the extraction of the routed result. In layout run 18 the first attempt routed the 218 repaired nets and 113 listed nets with no violation in 25 min 54 s of passes and left setup +9.2 ps, FF hold +5.0 ps and no pin over the slew limit (eco-18).
 
 Open (`signoff/pending` holds the 'tool:' row of the first item):
-- Closure from one run: layout run 18, one `make signoff` of `eedafea` from a clean checkout (stopped once and continued from its ECO stage), gave SIGNOFF PASS and five passing own checks, but the metal rules check failed, so no run yet meets the specification's closure target. Layout run 19, `make signoff` of `5cd9339` from a clean checkout, the first layout with the router rules of the next item, was started at 00:54 UTC on 2026-12-31 and has no figures yet (`runs/layout-19.rst`).
+- Closure from one run: layout run 18, one `make signoff` of `eedafea` from a clean checkout (stopped once and continued from its ECO stage), gave SIGNOFF PASS and five passing own checks, but the metal rules check failed, so no run yet meets the specification's closure target. Layout run 19, `make signoff` of `5cd9339` from a clean checkout, the first layout with the router rules of the next item, was started at 00:54 UTC on 2026-12-31. Up to the global route its figures equal layout run 18's but for global route (setup +10.1 ps against +15.4 ps, hold +7.1 ps at FF); its detailed route's first pass ended with 83,258 router violations against 61,996 in layout run 18, and the route was still running when this README was last written, so it has no GDS, sign-off or own check yet (`runs/layout-19.rst`, runs gpl-19 to grt-19).
 - Metal rules over the whole die: the own metal rules check (`scripts/metal_rules.py`) fails on the GDS of layout run 18 (`build/flow/reports/metal_rules.txt`, quoted in `runs/layout-18.rst`). Broken, as the check of `eedafea` counted them, with the smallest measured value: M1.S.2 28,255 gaps (18 nm against 25), M1.S.4 16,333 (19 nm against 31), M1.S.5 7,008 (18 nm against 31); M4.S.3 113 (7 nm against 40), M4.S.4 2,571 (0 nm against 40), M4.S.5 5,608 (1 nm against 44); M5.S.4 210 and M5.S.5 393 (0 and 1 nm); M6.S.4 34 and M6.S.5 6 (0 and 1 nm). Met: W.3 of M4 to M7, every rule of M2 and M3 (smallest M3 gap at a short edge 32 nm), S.2 of M4 to M7 and M7 throughout. That check counted two ends in line on adjacent tracks (offset 0) as breaking S.4: 166 of the M4.S.4 markers, 21 of M5's and 9 of M6's. From `405c425` the check reads S.4 as the manual's figure of the M4-M5 rules (Fig. 3.14.2) draws it, with ends in line meeting it and offsets of 1 to 39 nm breaking it, and its cases in CI hold one of each; the GDS of layout run 18 was not measured again with it, since that build folder is on the machine before. Causes as read on layout run 18: 49,643 of the 51,596 M1 markers lie within 15 nm of a part of a router via's M1 pad (V1) that sticks out of every other M1 shape; all 113 M4.S.3 markers lie within 60 nm of the off-track M4 pads of supply via stacks; the other M4 to M6 markers lie between ends of the router's wires and via pads on adjacent tracks. The flow from `5cd9339` gives the router these rules (`flow/tech_lef.py`, `flow/route_settings.tcl`, `flow/pdn_keepouts.tcl`): the kit's end-of-line keep-outs of M4 to M7, which at 1000 database units per micron reach exactly to the adjacent track and so never saw it, reach one unit past it; its M1 keep-out, which at those units never counted an 18 nm end, counts them; pin access and both detailed routes keep a via's M1 pad inside the cell pin; a minimum step on M1 forbids two M1 edges under 19 nm in a row, which a pad standing out of the inner corner of an L-shaped pin makes within three M1 widths of a cell's side, where pin access does not measure the overhang; and each supply via stack's M4 pad gets an obstruction over the track wire that it cuts into. On the kit's reference flow's gcd example (run rules-1, `runs/rules-1.rst`) these took the broken gaps from 136 and 108 (at 65% and 80% placement density) to none, with no router violation; the example has no ICG cell, whose own M1 has two edges under 19 nm in a row, as 42 of the 636 cell masters do. Whether they hold on this block is open until layout run 19 (Closure, above) is measured. `signoff`'s drc passes on layout run 18, with `--seed 4` too: it reads 96 of the die's 480 windows, and its deck does not measure these gaps, so it cannot judge the design rules of this die, and the own check stands in over the whole die. That is the 'tool:' row for drc in `signoff/pending`, added after signoff-12; `signoff run --only drc` with the row passes and notes that nothing fails under it. It has not been run again, since no GDS of the current flow exists yet.
 - Run time: no uninterrupted `make signoff` of the current flow has been timed on this machine. Layout run 18 was stopped once in its ECO stage; its stages without the stopped attempt add up to 4 h 25 min, within the 6.5 hours that the release run was held to: synthesis to eco-apply 2 h 55 min (global placement 32 min, tree 14, global route 33, detailed route 62, eco-apply 25), and, after the stop, eco 42 min, final and GDS 6 min, and `signoff` with the own checks beside it 42 min. Layout run 17, one uninterrupted run of `ac98c08` on the machine before, took 7 h 28 min, its detailed route 2 h 10 min.
 - The detailed router needs about 48 GB, against the 40 GB aimed at (47.8 GB in route-8, route-11, route-12, route-15 and route-18, 47.6 to 47.8 GB in the ECO routes of layout runs 11, 12, 16 and 18); the allocator, thread count and layer adjustments did not change that (grt-2), so the route stage adds swap where needed. Run margin-1 found placement estimates 131.0 ps and global-route parasitics 67.8 ps optimistic against the extraction at the 99th percentile in route-1, mostly on nets of 32 or more loads (`runs/margin-1.rst`); the global route stage repairs to 70 ps, and those nets are not split. With the current RTL, setup fell from +15.4 ps at global route to -20.6 ps on the routed extraction (route-14, route-15) and to -32.8 ps with the M3 keep-outs (route-18), and the ECO stage's swaps and useful skew recover it (+13.1 ps in eco-16, +9.2 ps in eco-18).
